@@ -1,0 +1,61 @@
+{
+  "top": "rtu_top",
+  "files": [
+    "rtl/rtu_pkg.sv",
+    "rtl/rtu_f19_add.sv",
+    "rtl/rtu_f19_mul.sv",
+    "rtl/rtu_f19_div.sv",
+    "rtl/rtu_f19_sqrt.sv",
+    "rtl/rtu_f32_sub.sv",
+    "rtl/rtu_f32_to_f19.sv",
+    "rtl/rtu_lane_buffer.sv",
+    "rtl/rtu_lane_transform.sv",
+    "rtl/rtu_lane_face.sv",
+    "rtl/rtu_lane_merge.sv",
+    "rtl/rtu_lane_ctrl.sv",
+    "rtl/rtu_lane.sv",
+    "rtl/rtu_sync.sv",
+    "rtl/rtu_reset_sync.sv",
+    "rtl/rtu_apb.sv",
+    "rtl/rtu_ctrl_regs.sv",
+    "rtl/rtu_ray_intake.sv",
+    "rtl/rtu_ray_setup.sv",
+    "rtl/rtu_ray_store.sv",
+    "rtl/rtu_shell_loader.sv",
+    "rtl/rtu_bcast.sv",
+    "rtl/rtu_sort.sv",
+    "rtl/rtu_issue.sv",
+    "rtl/rtu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
+    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rtu_tb",
+    "files": ["tb/rtu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic",
+      "+test=workload",
+      "+test=latency",
+      "+test=oversize",
+      "+test=stalls",
+      "+test=mask",
+      "+test=reset_compute",
+      "+test=reset_apb"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rtu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/common.mk", "sdc": ["constraints/rtu_top.func.sdc"]},
+  "goal": {"figure": "tests_per_lane_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it, and each finding came with a failing case. Findings R1 to R10 came before
+the design work, and S1 to S3 from a second reading of the plan. Each was
+fixed in the specification. The last column names the test or run that must
+show the fault closed, and test names are the plusargs runs of
+``tb/rtu_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - With 12 lanes, or one lane masked, a 16-shell leaf runs in two passes.
+       Ray 0's hit at 5.0 in pass 1 leaves before rays 1 to 7 and its hit at
+       2.0 in pass 2 after them, and the leaf runs at half rate.
+     - serious
+     - A leaf holds at most as many shells as there are enabled lanes. An
+       oversize leaf is an error mode: it completes in passes, ordered within
+       each pass, and is counted.
+     - ``oversize`` against the model's pass rule, and ``workload`` at
+       ``NUM_LANES``-shell leaves
+   * - R2
+     - Leaves A, B, C back to back: C's shell IDs are written while rays A4
+       to A7 are still being sorted, so their candidates carry C's IDs.
+     - serious
+     - Leaf slots in the shell-ID table, and each ray's slot and ray ID in a
+       delay line that matches the lanes' latency and stops with the stall.
+     - ``workload`` with distinct shell IDs, every ``cand_data`` checked
+   * - R3
+     - A stall during loading closes the shadow buffers' clock gates while
+       the loader moves on, so a beat is lost.
+     - serious
+     - The load-bus register and shell-ID writes stop with the stall, and
+       ``shell_ready`` is low during a stall.
+     - ``stalls`` with ``cand_ready`` low for 20 to 100 cycles during loading
+       and on a pass's first ray
+   * - R4
+     - Eight rays accepted back to back reach the broadcast register at
+       8 + 5k cycles, so ray 7 waits 66 cycles.
+     - serious
+     - ``ray_ready`` admits a ray only when its leaf will be loaded in time
+       and at most K = 2 rays wait ahead of it.
+     - ``latency``, figure ``first_candidate_cycles``
+   * - R5
+     - A mask written in mid-leaf drops a shell for the leaf's last rays, a
+       zero mask hangs both ports, bits above N lose shells, and an APB reset
+       after one write flips the mask through a toggle handshake.
+     - serious
+     - One mask register in the ``clk`` domain, written by a four-phase
+       request, latched at each leaf's first shell, bits at N and above read
+       0, a zero mask refused with ``apb_pslverr``.
+     - ``mask`` and ``reset_apb``
+   * - R6
+     - A counter read while ``rst_n`` is low waits for a domain that never
+       answers, so ``apb_pready`` hangs.
+     - serious
+     - Accesses to the ``clk`` domain complete at once with ``apb_pslverr``
+       during its reset, the mask returns to all lanes, and both streams
+       restart at a leaf boundary.
+     - ``reset_compute`` with a read in flight and a watchdog on
+       ``apb_pready``
+   * - R7
+     - Four compare-exchange levels of the sort in one cycle take about
+       1,445 ps at SS against 1,035 ps.
+     - serious
+     - Two levels a cycle, a five-cycle sort.
+     - slow-corner setup of ``rtu_top`` at placement, worst paths read in
+       ``rtu_sort``
+   * - R8
+     - A tile sized at 58% of its synthesized area is at 60% once scan and
+       taps are in, and 65 to 75% after routing.
+     - serious
+     - The tile is sized from its routed area, and a routed trial lane
+       replaces the estimate before RTL freeze.
+     - CI floorplan check on the placed lane, utilization of the routed lane
+   * - R9
+     - A top share of 0.45 ns and a lane share of 0.55 ns leave 35 ps of the
+       cycle, less than the 5% derate.
+     - minor
+     - Lane input delay 0.60 ns, the top's route within 0.45 ns.
+     - flat timing report of the stall and broadcast paths at SS and FF
+   * - R10
+     - The first box was 1.305:1, the tile was off the row grid, and the
+       notch fell mid-channel.
+     - minor
+     - H in whole rows, W = 1.3 H on the grid, tiles on rows and sites, 4 um
+       kept from the notch.
+     - CI outline check and sign-off's placement check
+   * - S1
+     - Leaves of one shell and one ray start every five cycles. The fourth
+       leaf reuses the first leaf's table slot before that leaf's hit is
+       issued (about cycle 30), so its candidate carries the wrong shell ID.
+       Eight-ray leaves hold a slot for about 125 cycles, more than three
+       leaves.
+     - serious
+     - Four slots. A slot is freed only when the issue unit has read the
+       shell IDs of its pass's last ray, and ``shell_ready`` is low while no
+       slot is free.
+     - ``basic`` with runs of one-shell, one-ray leaves, every shell ID
+       checked
+   * - S2
+     - With ``clk`` on the west edge, the tree reaches the far column of
+       lanes about 0.6 ns after the pin. The skew limit then pushes every
+       port register late, and ``shell_ready`` keeps 55 ps for its output
+       path.
+     - serious
+     - ``clk`` enters on the notch's west-facing edge beside the hub, so the
+       root is central. Port budgets count from the mean clock arrival.
+     - top placement and clock tree: port register skew and the port
+       budgets in sign-off timing
+   * - S3
+     - The lane's input delay counted from its clock pin leaves out its
+       insertion delay, so both levels close and the flat path fails by
+       70 ps.
+     - serious
+     - The lane's port delays count from the mean clock arrival at its
+       registers (``at_mean_arrival``), and the top balances its flops to
+       the lanes' registers.
+     - flat timing report of the stall and broadcast paths

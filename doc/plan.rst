@@ -1,0 +1,474 @@
+Blueberry-RTU specification
+===========================
+
+Blueberry-RTU culls rays against displaced micro-triangle shells for one
+shader cluster of a ray-tracing GPU. A shell is the prismoid between a base
+triangle's minimum and maximum displaced surfaces, given as six binary32
+vertices. The block takes rays from the traversal unit and shells from the L1,
+tests every ray of a leaf against every shell of that leaf, and sends each hit
+to the subtriangle decoder as a candidate with its entry and exit distance.
+
+The block is a control top (``rtu_top``) and ``NUM_LANES`` hardened lane tiles
+(``rtu_lane``). The top's own logic sits in a hub at the inner corner of an
+L-shaped outline. Each lane holds one shell of the current leaf and tests the
+broadcast ray against it in five cycles, one face per cycle. The lanes run in
+lockstep, so the intervals of one ray reach the hub's sort network together.
+The sort network orders them by entry distance and the issue unit sends them
+out, one candidate per cycle.
+
+What is seen at the ports and registers is given in the interface notes
+(``doc/interface.rst``). This document covers the architecture, the
+arithmetic, the clocking and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``rtu_top``
+     - hub units below, ``NUM_LANES`` lane instances
+   * - hub
+     - ``rtu_apb``
+     - APB slave on ``pclk``, ID and status registers, request and snapshot
+       handshake to the ``clk`` domain
+   * - hub
+     - ``rtu_ctrl_regs``
+     - lane mask and counters in the ``clk`` domain, the far side of the
+       handshake
+   * - hub
+     - ``rtu_ray_intake``
+     - two-entry skid buffer at the west-edge pins, admission rule for
+       ``ray_ready``
+   * - hub
+     - ``rtu_ray_setup``
+     - rounding to the 19-bit format, axis choice, reciprocal and shear
+   * - hub
+     - ``rtu_ray_store``
+     - the rays of the current and next leaf after setup, replayed for an
+       oversize leaf
+   * - hub
+     - ``rtu_shell_loader``
+     - shell beats in, header decode, mask latch, lane assignment, load bus,
+       shell-ID table
+   * - hub
+     - ``rtu_bcast``
+     - broadcast register, one ray every five cycles, buffer swap, delay line
+   * - hub
+     - ``rtu_sort``
+     - 16-key bitonic sort, two compare-exchange levels a cycle
+   * - hub
+     - ``rtu_issue``
+     - two sorted records, one candidate a cycle, the stall register
+   * - hub
+     - ``rtu_sync``, ``rtu_reset_sync``
+     - two-flop synchronizer and reset synchronizer wrappers
+   * - lane
+     - ``rtu_lane_buffer``
+     - shadow and active shell buffers, 2 x 576 bits
+   * - lane
+     - ``rtu_lane_transform``
+     - two vertex units, subtract, round, permute, shear
+   * - lane
+     - ``rtu_lane_face``
+     - one face a cycle, quadratic solve, two roots
+   * - lane
+     - ``rtu_lane_merge``
+     - roots of five faces into one interval, widening
+   * - lane
+     - ``rtu_lane_ctrl``
+     - ray slot sequencer, valid pipeline, enables
+   * - both
+     - ``rtu_f19_add``, ``rtu_f19_mul``, ``rtu_f19_div``, ``rtu_f19_sqrt``,
+       ``rtu_f32_sub``, ``rtu_f32_to_f19``
+     - arithmetic units of the formats below
+
+Every register of the ``clk`` domain but the stall register, the reset
+pipeline and the output registers of the issue unit holds its value in a cycle
+in which the stall register is set. Clock gates are inserted by synthesis from
+register enables (Yosys ``clockgate``), mapped to the kit's ICG cell, with the
+test enable tied to ``scan_en`` by the scan step. So the RTL holds no clock
+gate of its own.
+
+Data flow
+---------
+
+A leaf is 1 to 16 shells and a batch of 1 to 8 rays. The leaf's ray count and
+its last shell are marked in the shell header, so rays are paired with leaves
+by order on the two ports. A shell takes two beats of the shell port, so 16
+shells load in 32 cycles. Eight rays take 40 cycles, so loading hides under
+compute and the block sustains ``NUM_LANES``/5 tests a cycle.
+
+Software reads ``NUM_LANES`` and the lane mask over APB and builds leaves of
+at most as many shells as there are enabled lanes. A larger leaf, called
+oversize, still completes. It runs in passes of as many shells as there are
+enabled lanes, its rays are replayed from the ray store for every pass, its
+candidates are ordered within each pass only, and a counter records it. This
+is an error mode and lies outside the throughput and ordering figures.
+
+Ray path
+~~~~~~~~
+
+#. ``rtu_ray_intake`` registers the ray at the pins. ``ray_ready`` comes from
+   a register.
+#. ``rtu_ray_setup`` rounds the direction and the t range, picks the axes and
+   computes the shear constants (below).
+#. ``rtu_ray_store`` keeps the set-up rays of the current leaf until its last
+   pass has been broadcast.
+#. ``rtu_bcast`` loads one ray into the broadcast register every five cycles.
+   The first ray of every pass carries ``bcast_swap``, which moves each
+   lane's shadow buffer into its active buffer.
+
+Admission
+~~~~~~~~~
+
+``ray_ready`` admits a ray only when both of these hold:
+
+- at most ``K`` = 2 accepted rays are still waiting for their first
+  broadcast, and
+- the ray's leaf is known from its first shell header, and its first pass
+  is loaded, or will be loaded before the ray can reach the broadcast
+  register when the L1 keeps sending beats.
+
+Two waiting rays are the fewest that keep the broadcast register fed, since
+a ray needs more than five cycles from the pins to it. The admission rule
+bounds latency only. Correctness never rests on it, because the broadcast of
+a pass's first ray also waits for that pass to be loaded.
+
+Shell path
+~~~~~~~~~~
+
+``rtu_shell_loader`` takes beats when a leaf slot is free and the shadow
+buffers are free. At the first shell of each leaf it latches the lane mask
+and the ray count. It assigns the shells of a pass to the enabled lanes in
+increasing lane order, and drives the 288-bit load bus with the beat, its
+number and one select line per lane. After the pass is loaded it waits for
+the swap of the pass before loading the next one.
+
+The shell-ID table has four leaf slots. A slot is taken at the first shell of
+a pass and freed only when the issue unit has read the shell IDs of that
+pass's last ray. ``shell_ready`` is low while no slot is free. With
+eight-ray leaves, a slot is held from the start of loading to the issue of the
+leaf's last ray, about 125 cycles, which is more than three leaves of 40
+cycles, so three slots would slow the workload.
+
+Result path
+~~~~~~~~~~~
+
+A lane's interval for a ray appears on its ``hit_`` port exactly
+``LANE_LATENCY`` cycles (without stall) after that ray's ``bcast_valid``.
+The hub carries each ray's slot, ray ID and last-ray flag in a delay line of
+the same length, frozen by the stall like the lanes. The sort network takes
+all lanes' hits in that cycle, pads the lanes above ``NUM_LANES`` as invalid,
+and sorts them in five cycles. The issue unit holds up to two sorted records
+and sends the valid entries of the older one, one a cycle, looking up each
+shell ID in the table by slot and lane.
+
+Stall
+~~~~~
+
+The stall register in ``rtu_issue`` is set for the next cycle when, after the
+current cycle, both sorted records would be full. Its input includes
+``cand_ready``. One stall cycle freezes, at once, every lane register, the
+broadcast register, the delay line, the loader's load-bus register and
+shell-ID table writes, the ray store's read side and the sort network. So the
+load bus, the swap and the broadcast always move together, and
+``shell_ready`` is low during a stall. A ray with more than five hits backs up
+the issue unit and stalls the block for one cycle per extra hit.
+
+Ordering
+~~~~~~~~
+
+Candidates leave in ray order and, within a ray, in increasing entry
+distance. Equal entries leave in increasing lane order, which is the shell
+order within the pass.
+
+Formats and rounding
+--------------------
+
+Inputs are binary32. The ray-space subtract is binary32. Every later
+operation is in a 19-bit format with TF32's layout (F19): sign in bit 18,
+biased exponent in bits 17 to 10 (bias 127) and fraction in bits 9 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exponent
+     - meaning
+   * - 0
+     - zero, whatever the fraction and the sign
+   * - 1 to 254
+     - (-1)^s x 2^(e-127) x (1 + f/1024)
+   * - 255
+     - non-finite, whatever the fraction and the sign
+
+Every operation (add, subtract, multiply, divide, square root and the
+conversions) is rounded as follows:
+
+- An operand that is non-finite gives the non-finite result. Every non-finite
+  result is written as ``19'h3FE00``.
+- An operand with a zero exponent is zero.
+- The exact result is rounded to 11 significant bits, round to nearest, ties
+  to even, as if the exponent range were unbounded.
+- A rounded result below 2^-126 in magnitude, or an exact zero, is written as
+  ``+0`` (all bits 0). Zero results never carry a sign.
+- A rounded result of 2^128 or more in magnitude is non-finite.
+- Division by zero and the square root of a negative number are non-finite.
+
+Binary32 subtraction (``rtu_f32_sub``) follows the same rules with 24
+significant bits, and its result is then rounded to F19 by the same rules
+(``rtu_f32_to_f19``). The double rounding is part of the definition. The
+t-range conversion is the one exception: it saturates (below).
+
+Comparisons of F19 values are on their real values, so ``+0`` equals a zero
+with the sign bit set, and a non-finite value compares as nothing: every test
+on it fails.
+
+Ray setup
+---------
+
+The ray record gives origin ``O``, direction ``D``, ``tmin`` and ``tmax`` in
+binary32. Setup computes:
+
+#. ``d = F19(D)`` for each component, rounded as above.
+#. ``kz`` is 0 if ``|d.x| >= |d.y|`` and ``|d.x| >= |d.z|``, else 1 if
+   ``|d.y| >= |d.z|``, else 2. ``kx = (kz + 1) mod 3`` and
+   ``ky = (kx + 1) mod 3``. If ``d[kz]`` is negative, ``kx`` and ``ky`` are
+   swapped so that the winding is kept.
+#. ``Sz = 1.0 / d[kz]``, then ``Sx = d[kx] * Sz`` and ``Sy = d[ky] * Sz``,
+   each one F19 operation.
+#. ``tmin' = F19sat(tmin)`` and ``tmax' = F19sat(tmax)``. ``F19sat`` rounds
+   like ``F19`` but gives the largest finite F19 value of the same sign
+   (``19'h3FBFF`` or ``19'h7FBFF``) for an infinite input or a result that
+   would overflow.
+
+A ray is bad, and gets no hit in any lane, if any component of ``O`` or ``D``
+is infinite or NaN, if ``tmin`` or ``tmax`` is NaN, or if ``d[kz]`` is zero.
+The origin goes to the lanes unchanged in binary32.
+
+Vertex transform
+----------------
+
+Each lane transforms the six vertices of its active shell for every ray. For
+a vertex ``V``:
+
+#. ``A.c = F19(V.c - O.c)`` for c in x, y, z: a binary32 subtraction, then
+   rounding to F19.
+#. ``ax = A[kx]``, ``ay = A[ky]``, ``az = A[kz]``.
+#. ``x = ax - Sx * az``, ``y = ay - Sy * az`` and ``z = Sz * az``, each
+   product and difference rounded on its own.
+
+In this sheared frame the ray is the positive z axis from the origin, and a
+point's z is its distance t along the ray. A shell with an infinite or NaN
+vertex coordinate is bad and gets no hit.
+
+Faces
+-----
+
+A face is given by four corners ``P00``, ``P10``, ``P01`` and ``P11`` in the
+sheared frame. A side is the bilinear patch through them. A cap is the same
+form with ``P11 = P01``, which covers exactly the triangle. With ``v0..v2``
+the minimum-surface vertices and ``w0..w2`` the maximum-surface vertices, the
+five faces are solved in this order, one a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - face
+     - P00
+     - P10
+     - P01
+     - P11
+   * - 0, minimum cap
+     - v0
+     - v1
+     - v2
+     - v2
+   * - 1, maximum cap
+     - w0
+     - w1
+     - w2
+     - w2
+   * - 2, side 0-1
+     - v0
+     - v1
+     - w0
+     - w1
+   * - 3, side 1-2
+     - v1
+     - v2
+     - w1
+     - w2
+   * - 4, side 2-0
+     - v2
+     - v0
+     - w2
+     - w0
+
+For a parameter u the segment from ``Q0 = P00 + u (P10 - P00)`` to
+``Q1 = P01 + u (P11 - P01)`` crosses the ray where the 2-D cross product
+``Q0.x Q1.y - Q0.y Q1.x`` is zero. That product is a quadratic in u. The
+face solver computes, each line one rounded F19 operation or a pair of them
+in parentheses:
+
+#. ``F0 = (x00*y01) - (y00*x01)``, ``F2 = (x10*y11) - (y10*x11)``,
+   ``Fa = (x00*y11) - (y00*x11)``, ``Fb = (x10*y01) - (y10*x01)``.
+#. ``m = Fa + Fb``, ``a = (F0 + F2) - m``, ``h = F0 - half(m)``, where
+   ``half`` halves the exponent exactly and flushes to ``+0`` below the
+   normal range.
+#. ``D = (h*h) - (a*F0)``.
+#. If ``D`` is non-finite or negative, the face has no root. Otherwise
+   ``s = sqrt(D)``.
+#. ``q = h + s`` if the sign bit of ``h`` is 0, else ``q = h - s``.
+#. ``u1 = q / a`` and ``u2 = F0 / q``.
+#. The axis c is x if ``|x01 - x00| >= |y01 - y00|``, else y. Then
+   ``e = P10.c - P00.c``, ``d0 = P01.c - P00.c``, ``d1 = P11.c - P10.c``,
+   ``dd = d1 - d0``, ``ez = z10 - z00``, ``dz0 = z01 - z00``,
+   ``dz1 = z11 - z10`` and ``ddz = dz1 - dz0``.
+#. For each root u (u1 first): ``x0 = P00.c + (u*e)``,
+   ``dx = d0 + (u*dd)``, ``z0 = z00 + (u*ez)``, ``dz = dz0 + (u*ddz)``,
+   ``v = (-x0) / dx`` and ``t = z0 + (v*dz)``. Negation flips the sign bit.
+
+A root is valid when ``D`` is finite and not negative, and ``u``, ``v`` and
+``t`` are finite with ``0 <= u <= 1``, ``0 <= v <= 1`` and
+``tmin' <= t <= tmax'``, and the ray, the shell and the lane's buffer are
+valid. The solver passes its valid roots on as a lower and a higher root.
+
+Interval merge
+--------------
+
+Over the five faces of a ray the merge keeps the number of valid roots n,
+their minimum and their maximum, with one compare and select for each bound
+a cycle.
+
+- n = 0: no hit.
+- n even: entry is the minimum root and exit the maximum root.
+- n odd: the ray starts or ends inside the shell, and the interval is the
+  whole range, entry ``tmin'`` and exit ``tmax'``.
+
+The interval is then widened by one unit in the last place, outward. Entry
+moves to the next F19 value below it and exit to the next value above it. On
+the bit patterns: a positive value steps its magnitude down by one (a result
+with exponent 0 becomes ``+0``), zero becomes ``19'h40400`` for entry and
+``19'h00400`` for exit, and a negative value steps its magnitude up by one.
+A magnitude already at ``19'h3FBFF`` stays there.
+
+Sort
+----
+
+Each lane's hit forms the key {not valid, order(entry), lane index}, where
+order() maps an F19 value to an unsigned number that keeps its order:
+``{1, bits[17:0]}`` for a sign bit of 0 and ``{0, ~bits[17:0]}`` for a sign
+bit of 1. The 16-key bitonic network sorts the keys in increasing order in
+ten compare-exchange levels, two a cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 1.0667 ns (937.5 MHz)
+     - 10 ns
+     - everything but the APB slave
+   * - ``pclk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns
+     - ``rtu_apb``
+
+Each reset is asserted asynchronously, released through ``rtu_reset_sync``
+in its own domain and synchronous inside it. The top registers the compute
+reset once more and sends it to every lane as ``rst``. A reset of one domain
+leaves the other domain's state alone.
+
+- ``rst_n`` alone: every ``clk``-domain register returns to its reset value,
+  rays and shells in flight are dropped, the lane mask returns to all lanes
+  and the counters to zero. The traversal unit and the L1 are reset with
+  ``rst_n``, so both streams restart at a leaf boundary.
+- ``presetn`` alone: the APB slave returns to idle. The mask and the counters
+  are kept.
+
+The lane mask lives only in the ``clk`` domain. An APB write reaches it as a
+request with held data over a four-phase handshake through ``rtu_sync``, and
+a read returns a snapshot taken in the ``clk`` domain the same way. While the
+compute domain is in reset, an access that needs it completes at once with
+``apb_pslverr``, using a synchronized copy of ``rst_n`` in the ``pclk``
+domain.
+
+Scan is full scan with SDFH flops, which have only an inverted output, so
+chains invert. A lane has four chains. The top joins each lane chain k of all
+lanes into top chain k and has one chain of its own ``clk`` flops and one of
+its ``pclk`` flops. No chain ends on a synchronizer's first stage. In
+``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
+
+Physical plan
+-------------
+
+The outline is an L. Its bounding box is W x H with W = 1.3 H, and the
+northeast quarter (x > W/2, y > H/2) belongs to the L1 and holds no cell,
+wire, pin or strap of ours. The three remaining quadrants give 18 equal slots
+in a 6 x 4 grid. The hub takes column 2, rows 1 and 2, at the inner corner.
+The lanes fill the other slots, rows 0 and 2 in R0 and rows 1 and 3 mirrored
+(MX), so that the pin edges of two rows face the channel between them.
+
+The sizes are derived in the run records from the first synthesis and the
+routed trial lane. The rules are:
+
+- The lane's core is its synthesized area with scan flops, taps and 20% growth
+  for the clock tree and repair, divided by 0.58.
+- H is a whole number of rows and W = 1.3 H on the manufacturing grid. Tiles
+  are whole rows and sites, and channels between tiles are at most 12 um.
+- The notch corner falls in a channel, and the tiles and hub next to it keep
+  4 um from the notch.
+- Lanes use M1 to M5 for signals and supply. The top uses M1 to M7 for
+  signals, M6 and M7 trunks over the lanes, and M8 and M9 for its grid, with
+  via stacks down to each lane's M5 straps. Feed points are on M9 on a 50 um
+  pitch for each rail.
+- Ray intake and APB pins are on the west edge around y = H/2. The shell port
+  is on the notch's west-facing edge just above y = H/2. Candidate pins are on
+  the south edge below the hub. ``clk`` enters on the notch's west-facing edge
+  next to the inner corner, beside the hub, so that the tree's root is about
+  equally far from the ends of both arms. ``pclk`` enters on the west edge
+  beside the APB pins.
+
+Timing budgets
+--------------
+
+- Uncertainty is 32 ps for setup and 8 ps for hold, with 5% OCV on cells and
+  nets. Setup is met at SS, 0.63 V, 100 C and hold at SS and FF.
+- Lane inputs (broadcast, load bus, stall, reset) get an input delay of
+  0.60 ns and lane outputs an output delay of 0.60 ns, both counted from the
+  mean clock arrival at the lane's registers. So the lane's budget leaves out
+  its own insertion delay, and its paths keep about 0.43 ns after
+  uncertainty.
+- The top's route from its launch flop to a lane pin must be within 0.45 ns,
+  which leaves about 0.15 ns of the 0.60 ns for skew and derate. A 370 um
+  route with repeaters takes about 0.30 ns at SS.
+- The stall reaches every clock-gate enable inside the lane within the lane's
+  budget, the ICG's earlier clock arrival included.
+- Skew is at most 100 ps across the hierarchy, measured flat. The top's tree
+  balances its own flops to the lanes' clock pins plus their insertion delay.
+
+Latency
+-------
+
+The latency run offers rays back to back with ``ray_valid`` held high, and
+each leaf's shells in the same cycle as its first ray. A ray's first-candidate
+latency is counted from its acceptance. The figure is set by the RTL's depths
+and recorded by the testbench. The limit is 64 cycles.
+
+Size and lane count
+-------------------
+
+``NUM_LANES`` is a parameter of ``rtu_top`` and is set, within 12 to 16, so
+that the lanes and the top together come nearest to 450,000 cells after the
+first synthesis. The counts and the choice are recorded in the run records.

@@ -29,16 +29,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rtu_tb",
-    "files": ["tb/rtu_tb.sv"],
+    "files": [
+      "tb/rtu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=basic",
@@ -53,9 +75,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/rtu_model.py",
-  "macros": [],
+  "macros": [
+    "rtu_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/common.mk", "sdc": ["constraints/rtu_top.func.sdc"]},
-  "goal": {"figure": "tests_per_lane_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/common.mk",
+    "sdc": [
+      "constraints/rtu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "tests_per_lane_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

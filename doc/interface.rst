@@ -265,10 +265,11 @@ Errors (``apb_pslverr`` high in the completing cycle, read data 0):
 - an access to a ``clk``-domain register while ``STATUS`` bit 0 is 1, which
   completes at once without reaching that domain.
 
-A mask write takes effect at the first shell of the next leaf that starts
-after the write completes. A leaf that has already started keeps the mask it
-latched. Whether a write that completes while a leaf's first shell is being
-accepted applies to that leaf or the next one is not defined.
+A mask write reaches the ``clk`` domain a few ``pclk`` cycles before the
+access completes. Every leaf whose first shell is accepted after the access
+completes uses the new mask, and a leaf that has already started keeps the
+mask it latched. Whether a leaf whose first shell is accepted during the
+access uses the old or the new mask is not defined.
 
 Counter reads return a value taken at one ``clk`` edge between the start and
 the completion of the access.

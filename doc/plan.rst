@@ -87,9 +87,10 @@ Units
        ``rtu_f32_sub``, ``rtu_f32_to_f19``
      - arithmetic units of the formats below
 
-Every register of the ``clk`` domain but the stall register, the reset
-pipeline and the output registers of the issue unit holds its value in a cycle
-in which the stall register is set. Clock gates are inserted by synthesis from
+Every register of the ``clk`` domain holds its value in a cycle in which the
+stall register is set, except the stall register itself, the reset pipeline,
+the output registers of the issue unit, the intake's skid buffer and
+``rtu_ctrl_regs`` (mask, counters and the handshake). Clock gates are inserted by synthesis from
 register enables (Yosys ``clockgate``), mapped to the kit's ICG cell, with the
 test enable tied to ``scan_en`` by the scan step. So the RTL holds no clock
 gate of its own.
@@ -356,6 +357,14 @@ the bit patterns: a positive value steps its magnitude down by one (a result
 with exponent 0 becomes ``+0``), zero becomes ``19'h40400`` for entry and
 ``19'h00400`` for exit, and a negative value steps its magnitude up by one.
 A magnitude already at ``19'h3FBFF`` stays there.
+
+Note that one unit in the last place does not always cover the rounding
+error of the F19 datapath. Against float64 geometry, the model's intervals
+for oblique rays through thick shells were off by up to 2.9 units before
+widening, and 54 of 377 widened intervals missed the exact entry or exit.
+Rays that graze an edge between two faces can also see an odd number of
+roots and get the whole t range. The widening follows the requirements, and
+the culling is therefore not strictly conservative at the last few units.
 
 Sort
 ----

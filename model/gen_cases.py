@@ -45,8 +45,8 @@ def random_direction(rng):
 
 
 def basis(normal):
-    helper = (1.0, 0.0, 0.0) if abs(normal[0]) < 0.9 else (0.0, 1.0, 0.0)
-    first = unit(cross(normal, helper))
+    reference_axis = (1.0, 0.0, 0.0) if abs(normal[0]) < 0.9 else (0.0, 1.0, 0.0)
+    first = unit(cross(normal, reference_axis))
     return first, cross(normal, first)
 
 

@@ -90,8 +90,8 @@ check("half non-finite", f19_half(0x3FC00), 0x3FE00)
 # GEOMETRY
 def shell_around(center, normal, radius, thickness):
     """Prism with triangular caps at center -+ thickness/2 along normal."""
-    helper = (1.0, 0.0, 0.0) if abs(normal[0]) < 0.9 else (0.0, 1.0, 0.0)
-    u = _unit(_cross(normal, helper))
+    reference_axis = (1.0, 0.0, 0.0) if abs(normal[0]) < 0.9 else (0.0, 1.0, 0.0)
+    u = _unit(_cross(normal, reference_axis))
     w = _cross(normal, u)
     corners = []
     for k in range(3):

@@ -1,0 +1,163 @@
+// Candidate issue from two sorted records, one a cycle, and the stall register of the block.
+module rtu_issue (
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic                                   port_rst,     // also high from the first edge of a reset
+
+  // SORTED RECORD
+  input  logic                                   record_write,
+  input  logic [rtu_pkg::MAX_LANES-1:0][23:0]    record_key,     // sorted
+  input  logic [rtu_pkg::MAX_LANES-1:0][18:0]    record_exit,    // by lane
+  input  logic [rtu_pkg::SLOT_W-1:0]             record_slot,
+  input  logic [rtu_pkg::RAY_ID_W-1:0]           record_ray_id,
+  input  logic                                   record_last,
+
+  output logic                                   stall,
+
+  // SHELL-ID TABLE
+  output logic [rtu_pkg::SLOT_W-1:0]             id_slot,
+  output logic [rtu_pkg::LANE_IDX_W-1:0]         id_lane,
+  input  logic [rtu_pkg::SHELL_ID_W-1:0]         id_value,
+  output logic                                   free_valid,
+  output logic [rtu_pkg::SLOT_W-1:0]             free_slot,
+
+  // CANDIDATE PORT
+  output logic                                   cand_valid,
+  output logic [rtu_pkg::CAND_W-1:0]             cand_data,
+  input  logic                                   cand_ready,
+
+  output logic                                   ev_cand
+);
+
+  localparam int KEYS = rtu_pkg::MAX_LANES;
+
+  // RECORDS
+  // The read side below keeps running while the stall register is set,
+  // since it is what empties a record and ends the stall.
+  logic [23:0]                      key_held   [2][KEYS];
+  logic [18:0]                      exit_held  [2][KEYS];
+  logic [rtu_pkg::SLOT_W-1:0]       slot_held  [2];
+  logic [rtu_pkg::RAY_ID_W-1:0]     ray_held   [2];
+  logic [1:0]                       last_held;
+  logic [1:0]                       full;
+  logic [1:0]                       full_next;
+  logic                             write_side;
+  logic                             read_side;
+  logic [$clog2(KEYS)-1:0]          position;
+
+  for (genvar i = 0; i < KEYS; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (record_write) begin
+        key_held[write_side][i]  <= record_key[i];
+        exit_held[write_side][i] <= record_exit[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_write) begin
+      slot_held[write_side] <= record_slot;
+      ray_held[write_side]  <= record_ray_id;
+      last_held[write_side] <= record_last;
+    end
+  end
+
+  a_record_free: assert property (@(posedge clk) disable iff (rst) !record_write || !full[write_side]);
+
+  // HEAD ENTRY
+  // Valid keys sort first, so a record ends at its first invalid key.
+  logic [23:0] head_key;
+  logic [23:0] next_key;
+  logic        head;
+  logic        head_valid;
+  logic        next_valid;
+  logic        out_open;
+  logic        send;
+  logic        retire;
+  logic [18:0] head_entry;
+
+  assign head_key   = key_held[read_side][position];
+  assign next_key   = key_held[read_side][position + 1'b1];
+  assign head       = full[read_side];
+  assign head_valid = ~head_key[23];
+  assign next_valid = (position != '1) & ~next_key[23];
+  assign out_open   = ~cand_valid | cand_ready;
+  assign send       = head & head_valid & out_open;
+  assign retire     = head & (~head_valid | (send & ~next_valid));
+
+  assign head_entry = head_key[22] ? {1'b0, head_key[21:4]} : {1'b1, ~head_key[21:4]};
+
+  assign id_slot = slot_held[read_side];
+  assign id_lane = head_key[3:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full       <= 2'b00;
+      write_side <= 1'b0;
+      read_side  <= 1'b0;
+      position   <= '0;
+    end else begin
+      if (record_write)
+        write_side <= ~write_side;
+      if (retire)
+        read_side <= ~read_side;
+      if (retire)
+        position <= '0;
+      else if (send)
+        position <= position + 1'b1;
+      full <= full_next;
+    end
+  end
+
+  // STALL
+  always_comb begin
+    full_next = full;
+    if (record_write)
+      full_next[write_side] = 1'b1;
+    if (retire)
+      full_next[read_side] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stall <= 1'b0;
+    else
+      stall <= &full_next;
+  end
+
+  // SLOT RELEASE
+  always_ff @(posedge clk) begin
+    if (rst)
+      free_valid <= 1'b0;
+    else
+      free_valid <= retire & last_held[read_side];
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire)
+      free_slot <= slot_held[read_side];
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (port_rst)
+      cand_valid <= 1'b0;
+    else if (send)
+      cand_valid <= 1'b1;
+    else if (cand_ready)
+      cand_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (send)
+      cand_data <= {exit_held[read_side][id_lane], head_entry, ray_held[read_side], id_value};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ev_cand <= 1'b0;
+    else
+      ev_cand <= cand_valid & cand_ready;
+  end
+
+endmodule

@@ -1,0 +1,155 @@
+// Lane sequencer: ray valid pipeline, stage enables, face selects and ray context.
+module rtu_lane_ctrl #(
+  // Solver stages, as in the face solver
+  localparam int ROOT_STAGE = 7,
+  localparam int Q_STAGE = ROOT_STAGE + rtu_pkg::F19_SQRT_STAGES,
+  localparam int EDGE_STAGE = 10,
+  localparam int U_FIRST = Q_STAGE + 1 > EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES
+                         ? Q_STAGE + 1 : EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES,
+  localparam int U_STAGE = U_FIRST + rtu_pkg::F19_DIV_STAGES,
+  localparam int V_FIRST = U_STAGE + 2,
+  localparam int V_STAGE = V_FIRST + rtu_pkg::F19_DIV_STAGES,
+  localparam int CHECK_STAGE = V_STAGE + 2
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 stall,
+  input  logic                 bcast_valid,
+  input  logic                 bcast_swap,
+  input  logic                 ray_ok,         // ray input register
+  input  logic [18:0]          tmin,
+  input  logic [18:0]          tmax,
+  input  logic                 shell_valid,
+  input  logic                 shell_bad,
+  output logic                 advance,
+  output logic                 ray_load,
+  output logic                 swap,
+  output logic [3:1]           transform_enable,
+  output logic [2:0]           vertex_write,
+  output logic                 history_load,
+  output logic                 edge_load,
+  output logic [4:0]           front_select,      // one-hot face in solver stage 1
+  output logic [4:0]           cross_select,      // stage 2
+  output logic [4:0]           edge_first_select, // stage before the edge stage
+  output logic [4:0]           edge_select,       // edge stage
+  output logic [CHECK_STAGE:1] face_enable,
+  output logic                 root_enable,
+  output logic                 u_divide_enable,
+  output logic                 v_divide_enable,
+  output logic                 check_good,
+  output logic [18:0]          check_tmin,
+  output logic [18:0]          check_tmax,
+  output logic                 merge_enable,
+  output logic                 merge_first,
+  output logic                 result_valid,
+  output logic [18:0]          result_tmin,
+  output logic [18:0]          result_tmax
+);
+
+  // Cycles after bcast_valid, without stall, at which each step starts.
+  // Face f is in solver stage s at FACE_START + s - 1 + f.
+  localparam int VERTEX_WRITE = 4;     // transformed pair 0 written
+  localparam int HISTORY_LOAD = 9;
+  localparam int FACE_START = 6;
+  localparam int EDGE_LOAD = FACE_START + EDGE_STAGE - 2;
+  localparam int CHECK = FACE_START + CHECK_STAGE - 1;
+  localparam int MERGE_START = CHECK + 1;
+  localparam int RESULT = MERGE_START + 5;
+
+  // RAY VALID PIPELINE
+  logic [RESULT:1] ray_stage;
+
+  assign advance = ~stall;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ray_stage <= '0;
+    end else if (advance) begin
+      ray_stage <= {ray_stage[RESULT - 1:1], bcast_valid};
+    end
+  end
+
+  // INPUT AND SWAP
+  assign ray_load = advance & bcast_valid;
+  assign swap = advance & bcast_valid & bcast_swap;
+
+  // TRANSFORM
+  assign transform_enable[1] = advance & (|ray_stage[3:1]);
+  assign transform_enable[2] = advance & (|ray_stage[4:2]);
+  assign transform_enable[3] = advance & (|ray_stage[5:3]);
+
+  for (genvar p = 0; p < 3; p++) begin : g_vertex_write
+    assign vertex_write[p] = advance & ray_stage[VERTEX_WRITE + p];
+  end
+
+  assign history_load = advance & ray_stage[HISTORY_LOAD];
+  assign edge_load = advance & ray_stage[EDGE_LOAD];
+
+  // FACE SOLVER
+  // Rays are at least five cycles apart, so at most one of the five bits
+  // behind each stage is set. The selects come straight from the valid
+  // pipeline to keep decode logic off the operand paths.
+  assign front_select = ray_stage[FACE_START + 4:FACE_START];
+  assign cross_select = ray_stage[FACE_START + 5:FACE_START + 1];
+  assign edge_first_select = ray_stage[FACE_START + EDGE_STAGE + 2:FACE_START + EDGE_STAGE - 2];
+  assign edge_select = ray_stage[FACE_START + EDGE_STAGE + 3:FACE_START + EDGE_STAGE - 1];
+
+  for (genvar s = 1; s <= CHECK_STAGE; s++) begin : g_face_enable
+    assign face_enable[s] = advance & (|ray_stage[FACE_START + s + 3:FACE_START + s - 1]);
+  end
+
+  // A pipelined unit moves while any face is in one of its stages.
+  assign root_enable = |face_enable[Q_STAGE - 1:ROOT_STAGE];
+  assign u_divide_enable = |face_enable[U_STAGE - 1:U_FIRST];
+  assign v_divide_enable = |face_enable[V_STAGE - 1:V_FIRST];
+
+  // RAY CONTEXT
+  // The t range and the good flag follow the ray in copies that are each
+  // loaded five cycles after the one before, the shortest ray spacing. The
+  // first load is placed so that one copy holds the ray through the range
+  // checks of its five faces and the next one at the result. It reads the
+  // shell flags before the next ray's swap.
+  localparam int CONTEXT_FIRST = (CHECK - 2) % 5 + 1;
+  localparam int CONTEXT_CHECK = (CHECK - CONTEXT_FIRST - 1) / 5 + 1;
+
+  logic [18:0] context_tmin [1:CONTEXT_CHECK + 1];
+  logic [18:0] context_tmax [1:CONTEXT_CHECK + 1];
+  logic        context_good [1:CONTEXT_CHECK];
+
+  always_ff @(posedge clk) begin
+    if (advance & ray_stage[CONTEXT_FIRST]) begin
+      context_tmin[1] <= tmin;
+      context_tmax[1] <= tmax;
+      context_good[1] <= ray_ok & shell_valid & ~shell_bad;
+    end
+  end
+
+  for (genvar k = 2; k <= CONTEXT_CHECK + 1; k++) begin : g_context
+    always_ff @(posedge clk) begin
+      if (advance & ray_stage[CONTEXT_FIRST + 5 * (k - 1)]) begin
+        context_tmin[k] <= context_tmin[k - 1];
+        context_tmax[k] <= context_tmax[k - 1];
+      end
+    end
+  end
+
+  for (genvar k = 2; k <= CONTEXT_CHECK; k++) begin : g_context_good
+    always_ff @(posedge clk) begin
+      if (advance & ray_stage[CONTEXT_FIRST + 5 * (k - 1)]) begin
+        context_good[k] <= context_good[k - 1];
+      end
+    end
+  end
+
+  assign check_good = context_good[CONTEXT_CHECK];
+  assign check_tmin = context_tmin[CONTEXT_CHECK];
+  assign check_tmax = context_tmax[CONTEXT_CHECK];
+  assign result_tmin = context_tmin[CONTEXT_CHECK + 1];
+  assign result_tmax = context_tmax[CONTEXT_CHECK + 1];
+
+  // MERGE
+  assign merge_enable = advance & (|ray_stage[MERGE_START + 4:MERGE_START]);
+  assign merge_first = ray_stage[MERGE_START];
+  assign result_valid = ray_stage[RESULT];
+
+endmodule

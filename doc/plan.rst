@@ -88,9 +88,14 @@ Units
      - arithmetic units of the formats below
 
 Every register of the ``clk`` domain holds its value in a cycle in which the
-stall register is set, except the stall register itself, the reset pipeline,
-the output registers of the issue unit, the intake's skid buffer and
-``rtu_ctrl_regs`` (mask, counters and the handshake). Clock gates are inserted by synthesis from
+stall register is set, except these, which must run for the stall to clear or
+for the ports to keep their handshakes:
+
+- the stall register and the reset pipeline,
+- the issue unit's read side (record fill bits, read position, slot release
+  and the candidate output register),
+- the ray intake (skid buffer and admission state),
+- ``rtu_ctrl_regs`` (mask, counters and the handshake). Clock gates are inserted by synthesis from
 register enables (Yosys ``clockgate``), mapped to the kit's ICG cell, with the
 test enable tied to ``scan_en`` by the scan step. So the RTL holds no clock
 gate of its own.

@@ -18,8 +18,7 @@ module rtu_issue (
   output logic [rtu_pkg::SLOT_W-1:0]             id_slot,
   output logic [rtu_pkg::LANE_IDX_W-1:0]         id_lane,
   input  logic [rtu_pkg::SHELL_ID_W-1:0]         id_value,
-  output logic                                   free_valid,
-  output logic [rtu_pkg::SLOT_W-1:0]             free_slot,
+  output logic [rtu_pkg::SLOTS-1:0]              free_slots,
 
   // CANDIDATE PORT
   output logic                                   cand_valid,
@@ -126,16 +125,19 @@ module rtu_issue (
   end
 
   // SLOT RELEASE
-  always_ff @(posedge clk) begin
-    if (rst)
-      free_valid <= 1'b0;
-    else
-      free_valid <= retire & last_held[read_side];
-  end
+  // The loader's slot table holds in a stall, so a release waits here until
+  // a cycle without stall. Several passes can end during one stall.
+  logic [rtu_pkg::SLOTS-1:0] released;
+
+  assign released = (retire && last_held[read_side]) ? rtu_pkg::SLOTS'(1) << slot_held[read_side] : '0;
 
   always_ff @(posedge clk) begin
-    if (retire)
-      free_slot <= slot_held[read_side];
+    if (rst)
+      free_slots <= '0;
+    else if (stall)
+      free_slots <= free_slots | released;
+    else
+      free_slots <= released;
   end
 
   // OUTPUT REGISTER

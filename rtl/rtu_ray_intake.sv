@@ -1,10 +1,11 @@
-// Ray port with its pin register and the admission rule behind ray_ready.
+// Ray port with its skid buffer and the admission rule behind ray_ready.
 module rtu_ray_intake #(
   parameter int WAITING_RAYS = 2
 ) (
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          port_rst,      // also high from the first edge of a reset
+  input  logic                          stall,
 
   // RAY PORT
   input  logic                          ray_valid,
@@ -12,14 +13,14 @@ module rtu_ray_intake #(
   output logic                          ray_ready,
 
   // LEAVES FROM THE LOADER
-  input  logic                          leaf_push,     // first shell of a leaf taken
+  input  logic                          leaf_push,     // first shell of a leaf taken, held in a stall
   input  logic [2:0]                    leaf_rays,     // its ray count minus one
   input  logic                          leaf_soon,     // newest leaf's first pass loaded in time
 
   // BROADCAST
   input  logic                          first_bcast,   // a ray left for its first pass
 
-  // PIN REGISTER TO RAY SETUP
+  // HEAD ENTRY TO RAY SETUP
   output logic                          ray_out_valid,
   output logic [rtu_pkg::RAY_W-1:0]     ray_out,
 
@@ -28,26 +29,53 @@ module rtu_ray_intake #(
 
   localparam int WAITING_W = $clog2(WAITING_RAYS + 2);
 
-  logic accept;
+  // SKID BUFFER
+  // The intake keeps taking rays while the stall holds ray setup, which
+  // takes the head entry only in a cycle without stall. A ray taken before
+  // ray_ready has seen a stall waits in the second entry. The head entry
+  // is the pin register, so a ray reaches setup with no added cycle.
+  logic                      accept;
+  logic                      take;
+  logic                      skid_valid;
+  logic [rtu_pkg::RAY_W-1:0] skid_data;
+  logic                      head_free;
+  logic [1:0]                held_next;
 
-  // PIN REGISTER
-  // Nothing behind this register holds a ray back, because admission keeps
-  // the rays in flight within the ray store, so one entry is enough.
-  assign accept = ray_valid & ray_ready;
+  assign accept    = ray_valid & ray_ready;
+  assign take      = ray_out_valid & ~stall;
+  assign head_free = ~ray_out_valid | take;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       ray_out_valid <= 1'b0;
-    else
-      ray_out_valid <= accept;
+      skid_valid    <= 1'b0;
+    end else begin
+      if (head_free)
+        ray_out_valid <= skid_valid | accept;
+      skid_valid <= head_free ? skid_valid & accept : skid_valid | accept;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (accept)
+    if (head_free && skid_valid)
+      ray_out <= skid_data;
+    else if (head_free && accept)
       ray_out <= ray_data;
   end
 
-  assign ev_ray = ray_out_valid;
+  always_ff @(posedge clk) begin
+    if (accept && !(head_free && !skid_valid))
+      skid_data <= ray_data;
+  end
+
+  assign held_next = 2'(ray_out_valid) + 2'(skid_valid) + 2'(accept) - 2'(take);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ev_ray <= 1'b0;
+    else
+      ev_ray <= accept;
+  end
 
   // LEAF QUEUE
   // The loader starts a leaf only after the swap of the previous leaf's
@@ -63,7 +91,10 @@ module rtu_ray_intake #(
   logic [2:0] head_popped;
   logic [2:0] head_rays_next;
   logic [2:0] next_rays_next;
+  logic       push;
 
+  // The loader holds its push through a stall, so it counts once
+  assign push      = leaf_push & ~stall;
   assign leaf_done = accept & (ray_index == head_rays);
 
   always_comb begin
@@ -71,12 +102,12 @@ module rtu_ray_intake #(
     head_popped     = leaf_done ? next_rays : head_rays;
     head_rays_next  = head_popped;
     next_rays_next  = next_rays;
-    leaf_count_next = count_popped + 2'(leaf_push);
+    leaf_count_next = count_popped + 2'(push);
 
-    if (leaf_push && count_popped == 2'd0)
+    if (push && count_popped == 2'd0)
       head_rays_next = leaf_rays;
 
-    if (leaf_push && count_popped == 2'd1)
+    if (push && count_popped == 2'd1)
       next_rays_next = leaf_rays;
   end
 
@@ -120,7 +151,7 @@ module rtu_ray_intake #(
 
   assign head_known  = leaf_count_next != 2'd0;
   assign head_loaded = (leaf_count_next == 2'd2) | leaf_soon;
-  assign admit       = head_known & head_loaded & (waiting_next < WAITING_W'(WAITING_RAYS));
+  assign admit       = head_known & head_loaded & (waiting_next < WAITING_W'(WAITING_RAYS)) & (held_next < 2'd2);
 
   always_ff @(posedge clk) begin
     if (port_rst)
@@ -130,6 +161,7 @@ module rtu_ray_intake #(
   end
 
   a_leaf_queue: assert property (@(posedge clk) disable iff (rst) leaf_count_next <= 2'd2);
+  a_skid: assert property (@(posedge clk) disable iff (rst) held_next <= 2'd2);
   a_waiting: assert property (@(posedge clk) disable iff (rst) waiting_next <= WAITING_W'(WAITING_RAYS));
 
 endmodule

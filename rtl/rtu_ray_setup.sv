@@ -5,6 +5,7 @@ module rtu_ray_setup #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          stall,
 
   // FROM THE INTAKE
   input  logic                          in_valid,
@@ -65,7 +66,13 @@ module rtu_ray_setup #(
   assign range_bad = (&in_ray[222:215] & |in_ray[214:192])
                    | (&in_ray[254:247] & |in_ray[246:224]);
 
-  assign range_write  = in_valid;
+  // ADVANCE
+  // Every stage holds in a stall, and the intake keeps its head entry.
+  logic advance;
+
+  assign advance = ~stall;
+
+  assign range_write  = in_valid & advance;
   assign range_index  = next_index;
   assign range_origin = in_ray[95:0];
   assign range_ray_id = in_ray[271:256];
@@ -73,7 +80,7 @@ module rtu_ray_setup #(
   always_ff @(posedge clk) begin
     if (rst)
       next_index <= '0;
-    else if (in_valid)
+    else if (range_write)
       next_index <= (next_index == INDEX_W'(STORE_DEPTH - 1)) ? '0 : next_index + 1'b1;
   end
 
@@ -85,12 +92,12 @@ module rtu_ray_setup #(
   always_ff @(posedge clk) begin
     if (rst)
       convert_valid <= 1'b0;
-    else
+    else if (advance)
       convert_valid <= in_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (range_write) begin
       convert_direction <= direction;
       convert_bad       <= |origin_bad | |direction_bad | range_bad;
       convert_index     <= next_index;
@@ -145,11 +152,11 @@ module rtu_ray_setup #(
   assign first_minor  = convert_direction[kx];
   assign second_minor = convert_direction[ky];
 
-  assign axes_write  = convert_valid;
+  assign axes_write  = convert_valid & advance;
   assign axes_index  = convert_index;
   assign axes        = {kz, ky, kx};
   assign axes_ray_ok = ~convert_bad & |major[17:10];
-  assign ev_bad_ray  = convert_valid & ~axes_ray_ok;
+  assign ev_bad_ray  = axes_write & ~axes_ray_ok;
 
   logic                 axis_valid;
   logic [18:0]          axis_major;
@@ -160,12 +167,12 @@ module rtu_ray_setup #(
   always_ff @(posedge clk) begin
     if (rst)
       axis_valid <= 1'b0;
-    else
+    else if (advance)
       axis_valid <= convert_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (convert_valid) begin
+    if (axes_write) begin
       axis_major  <= major;
       axis_first  <= first_minor;
       axis_second <= second_minor;
@@ -178,7 +185,7 @@ module rtu_ray_setup #(
 
   rtu_f19_div u_reciprocal (
     .clk    (clk),
-    .enable (1'b1),
+    .enable (advance),
     .a      (ONE),
     .b      (axis_major),
     .y      (sz)
@@ -192,12 +199,12 @@ module rtu_ray_setup #(
   always_ff @(posedge clk) begin
     if (rst)
       delay_valid[1] <= 1'b0;
-    else
+    else if (advance)
       delay_valid[1] <= axis_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (axis_valid) begin
+    if (axis_valid && advance) begin
       delay_first[1]  <= axis_first;
       delay_second[1] <= axis_second;
       delay_index[1]  <= axis_index;
@@ -208,12 +215,12 @@ module rtu_ray_setup #(
     always_ff @(posedge clk) begin
       if (rst)
         delay_valid[s] <= 1'b0;
-      else
+      else if (advance)
         delay_valid[s] <= delay_valid[s-1];
     end
 
     always_ff @(posedge clk) begin
-      if (delay_valid[s-1]) begin
+      if (delay_valid[s-1] && advance) begin
         delay_first[s]  <= delay_first[s-1];
         delay_second[s] <= delay_second[s-1];
         delay_index[s]  <= delay_index[s-1];
@@ -237,7 +244,7 @@ module rtu_ray_setup #(
     .y (sy)
   );
 
-  assign shear_write = delay_valid[STAGES];
+  assign shear_write = delay_valid[STAGES] & advance;
   assign shear_index = delay_index[STAGES];
   assign shear       = {sz, sy, sx};
 

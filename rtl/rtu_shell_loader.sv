@@ -37,8 +37,7 @@ module rtu_shell_loader #(
   input  logic [rtu_pkg::SLOT_W-1:0]         id_slot,
   input  logic [rtu_pkg::LANE_IDX_W-1:0]     id_lane,
   output logic [rtu_pkg::SHELL_ID_W-1:0]     id_value,
-  input  logic                               free_valid,
-  input  logic [rtu_pkg::SLOT_W-1:0]         free_slot,
+  input  logic [rtu_pkg::SLOTS-1:0]          free_slots,   // slots released, held in a stall
 
   output logic                               ev_shell,
   output logic                               ev_oversize,
@@ -174,7 +173,7 @@ module rtu_shell_loader #(
   end
 
   assign slot_taken = pass_start ? SLOTS'(1) << slot_pick : '0;
-  assign slot_freed = free_valid ? SLOTS'(1) << free_slot : '0;
+  assign slot_freed = stall ? '0 : free_slots;
   assign busy_next  = (busy | slot_taken) & ~slot_freed;
 
   always_ff @(posedge clk) begin
@@ -203,7 +202,7 @@ module rtu_shell_loader #(
   always_ff @(posedge clk) begin
     if (port_rst)
       ready_reg <= 1'b0;
-    else
+    else if (!stall)
       ready_reg <= ~pass_ready_next & (pass_open_next | ~&busy_next);
   end
 
@@ -225,12 +224,14 @@ module rtu_shell_loader #(
   end
 
   // OVERSIZE LEAVES
+  logic oversize_event;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      oversize_seen <= 1'b0;
-      ev_oversize   <= 1'b0;
-    end else begin
-      ev_oversize <= pass_done & ~shell_last & ~oversize_seen;
+      oversize_seen  <= 1'b0;
+      oversize_event <= 1'b0;
+    end else if (!stall) begin
+      oversize_event <= pass_done & ~shell_last & ~oversize_seen;
       if (leaf_start)
         oversize_seen <= 1'b0;
       else if (pass_done && !shell_last)
@@ -253,12 +254,14 @@ module rtu_shell_loader #(
       first_beats_next = (take_first && header_last) ? 6'd1 : first_beats - 6'd1;
   end
 
+  assign ev_oversize = oversize_event & ~stall;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       first_beats <= '0;
       leaf_push   <= 1'b0;
       leaf_soon   <= 1'b1;
-    end else begin
+    end else if (!stall) begin
       first_beats <= first_beats_next;
       leaf_push   <= leaf_start;
       leaf_soon   <= first_beats_next <= 6'(SOON_BEATS);

@@ -147,6 +147,7 @@ module rtu_top #(
     .clk           (clk),
     .rst           (hub_rst),
     .port_rst      (port_rst),
+    .stall         (stall),
     .ray_valid     (ray_valid),
     .ray_data      (ray_data),
     .ray_ready     (ray_ready),
@@ -178,6 +179,7 @@ module rtu_top #(
   ) u_ray_setup (
     .clk          (clk),
     .rst          (hub_rst),
+    .stall        (stall),
     .in_valid     (setup_valid),
     .in_ray       (setup_ray),
     .range_write  (range_write),
@@ -251,8 +253,7 @@ module rtu_top #(
   logic [rtu_pkg::SLOT_W-1:0]    id_slot;
   logic [rtu_pkg::LANE_IDX_W-1:0] id_lane;
   logic [rtu_pkg::SHELL_ID_W-1:0] id_value;
-  logic                          free_valid;
-  logic [rtu_pkg::SLOT_W-1:0]    free_slot;
+  logic [rtu_pkg::SLOTS-1:0]     free_slots;
 
   rtu_shell_loader #(
     .NUM_LANES (NUM_LANES)
@@ -281,8 +282,7 @@ module rtu_top #(
     .id_slot      (id_slot),
     .id_lane      (id_lane),
     .id_value     (id_value),
-    .free_valid   (free_valid),
-    .free_slot    (free_slot),
+    .free_slots   (free_slots),
     .ev_shell     (ev_shell),
     .ev_oversize  (ev_oversize),
     .ev_bad_shell (ev_bad_shell)
@@ -419,8 +419,7 @@ module rtu_top #(
     .id_slot       (id_slot),
     .id_lane       (id_lane),
     .id_value      (id_value),
-    .free_valid    (free_valid),
-    .free_slot     (free_slot),
+    .free_slots    (free_slots),
     .cand_valid    (cand_valid),
     .cand_data     (cand_data),
     .cand_ready    (cand_ready),

@@ -1,6 +1,6 @@
 // Blueberry-RTU: hub units and the lane tiles of the shell intersector.
 module rtu_top #(
-  parameter int NUM_LANES = 16
+  parameter int NUM_LANES = 12
 ) (
   input  logic                          clk,
   input  logic                          pclk,

@@ -1,0 +1,51 @@
+// Unit testbench of rtu_f19_add against vectors from the reference model.
+module rtu_f19_add_tb;
+
+  logic [18:0] a;
+  logic [18:0] b;
+  logic        subtract;
+  logic [18:0] y;
+  logic [18:0] expected;
+
+  rtu_f19_add dut (
+    .a(a),
+    .b(b),
+    .subtract(subtract),
+    .y(y)
+  );
+
+  initial begin
+    string path;
+    int    file;
+    int    count;
+    int    errors;
+
+    count = 0;
+    errors = 0;
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $fatal(1, "missing +vectors=FILE");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    while ($fscanf(file, "%h %h %h %h", a, b, subtract, expected) == 4) begin
+      #1;
+      count++;
+      if (y !== expected) begin
+        errors++;
+        if (errors <= 20) begin
+          $display("MISMATCH %05x %s %05x: got %05x, expected %05x", a, subtract ? "-" : "+", b, y, expected);
+        end
+      end
+    end
+    $display("rtu_f19_add: %0d vectors, %0d mismatches", count, errors);
+    if (errors == 0 && count > 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -59,7 +59,11 @@
       "+test=stalls",
       "+test=mask",
       "+test=reset_compute",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=leaves",
+      "+test=basic +seed=2",
+      "+test=mask +seed=2",
+      "+test=reset_compute +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

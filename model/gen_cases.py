@@ -460,6 +460,12 @@ def nonfinite_inputs(case):
     case.add_leaf(rays, [shells[0], bad_vertex, shells[2]])
 
 
+def short_leaves(case):
+    """One-shell, one-ray leaves back to back, so that leaf slots are reused fast."""
+    for _ in range(12):
+        case.bundle_leaf(1, 1, 0.0, {1: 1.0})
+
+
 CASES = (
     ("basic", 11, basic),
     ("workload", 12, workload),
@@ -469,12 +475,13 @@ CASES = (
     ("mask", 16, mask),
     ("reset_a", 17, reset_stream),
     ("reset_b", 18, reset_stream),
+    ("short", 19, short_leaves),
 )
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench's vector files.")
-    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("--lanes", type=int, default=12)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*", help="case names to write")
     options = parser.parse_args()

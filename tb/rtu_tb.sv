@@ -113,16 +113,9 @@ module rtu_tb;
 
   // An asynchronous input must never change in the time step of a clk edge,
   // or the edge sees either value.
-  realtime last_clk_toggle = 0.0;
-
-  always @(clk) begin
-    last_clk_toggle = $realtime;
-  end
-
-  task automatic away_from_clk_edge();
-    while ($realtime - last_clk_toggle < 0.1 || last_clk_toggle + clk_period_ns / 2.0 - $realtime < 0.1) begin
-      #0.05;
-    end
+  task automatic between_clk_edges();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
   endtask
 
   // RANDOM NUMBERS
@@ -598,8 +591,9 @@ module rtu_tb;
                          case_name, IDLE_LIMIT, ray_next, ray_count, beat_next, beat_count, cand_next, cand_count));
     end
     if (cycle > cycle_limit) begin
-      fail_now($sformatf("watchdog: test %s still running after %0d clk cycles; rays %0d/%0d, beats %0d/%0d, candidates %0d/%0d",
-                         test_name, cycle_limit, ray_next, ray_count, beat_next, beat_count, cand_next, cand_count));
+      fail_now($sformatf("watchdog: test %s still running after %0d clk cycles; rays %0d/%0d, beats %0d/%0d, %s %0d/%0d",
+                         test_name, cycle_limit, ray_next, ray_count, beat_next, beat_count, "candidates", cand_next,
+                         cand_count));
     end
   end
 
@@ -763,8 +757,8 @@ module rtu_tb;
     int          waits;
     apb_access(write, address, 32'h1, value, slverr, done, waits);
     if (!done || !slverr || value != 0 || waits > 1) begin
-      report_error($sformatf("%s: completed %0d after %0d wait states, apb_pslverr %0d, data %h; expected an error at once",
-                             what, done, waits, slverr, value));
+      report_error($sformatf("%s: completed %0d after %0d wait states, apb_pslverr %0d, data %h; %s", what, done,
+                             waits, slverr, value, "expected an error at once"));
     end
   endtask
 
@@ -842,7 +836,7 @@ module rtu_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     #20.3;
-    away_from_clk_edge();
+    between_clk_edges();
     rst_n = 1'b1;
     #3.1;
     presetn = 1'b1;
@@ -973,6 +967,9 @@ module rtu_tb;
       end
     end
     cycles = leaf_first_cycle[stop] - leaf_first_cycle[first];
+    if (leaf_first_cycle[first] < 0 || cycles <= 0) begin
+      fail_now("workload: the measured leaves have no start marks");
+    end
     rate = 1000.0 * tests / cycles;
     $display("workload: %0d tests of leaves %0d to %0d in %0d cycles", tests, first, stop - 1, cycles);
     $display("FIGURE tests_per_kcycle %.1f", rate);
@@ -1159,12 +1156,12 @@ module rtu_tb;
     wait_rays(cut_ray);
     wait_clk(main_draw(5));
 
-    // Counter read in flight across the compute reset. The first seed drops
-    // rst_n just after the setup phase, before the request can reach the
-    // compute domain, so the read must fail. Other seeds drop it up to two
-    // pclk cycles later, when the snapshot may already be on its way back
-    // and either outcome is allowed.
-    late = (seed == 1) ? 0 : main_draw(3);
+    // Counter read in flight across the compute reset. Seed 1 drops rst_n
+    // within a clk cycle or two of the setup phase, before the request can
+    // pass the compute domain's synchronizer, so the read must fail. Other
+    // seeds drop it up to two pclk cycles later, when the snapshot may
+    // already be on its way back and either outcome is allowed.
+    late = (seed - 1) % 3;
     done = 0;
     in_flight = 1;
     start_cycle = cycle;
@@ -1174,8 +1171,7 @@ module rtu_tb;
       begin
         @(posedge pclk);
         repeat (late) @(posedge pclk);
-        #1.1;
-        away_from_clk_edge();
+        between_clk_edges();
         in_flight = !done;
         rst_n = 1'b0;
         streams_on = 0;
@@ -1184,8 +1180,9 @@ module rtu_tb;
         cand_ready = 1'b0;
       end
     join
-    $display("RAYS read across rst_n, %0d pclk cycles after the setup phase: in flight %0d, completed %0d after %0d wait states, apb_pslverr %0d",
-             late, in_flight, done, waits, slverr);
+    $display("RAYS read across rst_n, %0d pclk cycles after the setup phase: in flight %0d, completed %0d %s %0d",
+             late, in_flight, done, "after wait states", waits);
+    $display("RAYS read across rst_n: apb_pslverr %0d, data %0d", slverr, value);
     if (!done) begin
       report_error("RAYS read in flight across rst_n did not complete");
     end else if (slverr && value != 0) begin
@@ -1194,7 +1191,8 @@ module rtu_tb;
       report_error("RAYS read that completed before rst_n fell got apb_pslverr");
     end else if (!slverr && in_flight && late == 0) begin
       report_error($sformatf("RAYS read in flight across rst_n gave %0d without apb_pslverr", value));
-    end else if (!slverr && (int'(value) < past_count(ADDR_RAYS, start_cycle - COUNTER_LAG) || int'(value) > ray_next)) begin
+    end else if (!slverr && (int'(value) < past_count(ADDR_RAYS, start_cycle - COUNTER_LAG) ||
+                             int'(value) > ray_next)) begin
       report_error($sformatf("RAYS read across rst_n gave %0d, the port counted %0d to %0d", value,
                              past_count(ADDR_RAYS, start_cycle - COUNTER_LAG), ray_next));
     end
@@ -1387,7 +1385,8 @@ module rtu_tb;
   function automatic bit shell_ids_distinct(input int leaf);
     for (int a = 0; a < source_shells[leaf]; a++) begin
       for (int b = a + 1; b < source_shells[leaf]; b++) begin
-        if (source_beat[source_first_beat[leaf] + 2 * a][313:288] == source_beat[source_first_beat[leaf] + 2 * b][313:288]) begin
+        if (source_beat[source_first_beat[leaf] + 2 * a][313:288] ==
+            source_beat[source_first_beat[leaf] + 2 * b][313:288]) begin
           return 0;
         end
       end
@@ -1526,7 +1525,7 @@ module rtu_tb;
       @(posedge clk);
     end
     wait_clk(20 + main_draw(20));
-    #(clk_period_ns * 0.3);
+    between_clk_edges();
     rst_n = 1'b0;
     streams_on = 0;
     ray_valid = 1'b0;

@@ -1,0 +1,40 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# SHIFT
+# Every scan flop takes SI and every clock gate is open while scan_en is high.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# SCAN CHAINS
+# Neighbouring lanes and the hub launch and capture the chains, half a shift
+# period each.
+set lane_clock [at_mean_arrival clk]
+set_input_delay {*}$lane_clock -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$lane_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$lane_clock -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$lane_clock -min 0 [get_ports {scan_out[*]}]
+
+# HUB INTERFACE
+# The hub keeps its functional budgets while shifting.
+set hub_inputs [get_ports {bcast_* load_* stall rst}]
+set_input_delay {*}$lane_clock -max 600 $hub_inputs
+set_input_delay {*}$lane_clock -min 0 $hub_inputs
+set_output_delay {*}$lane_clock -max 600 [get_ports hit_*]
+set_output_delay {*}$lane_clock -min 0 [get_ports hit_*]

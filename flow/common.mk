@@ -1,0 +1,49 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR := $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 6
+OPENROAD ?= openroad
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# CONTENT KEYS
+# $(call content_key,FILES,SETTINGS) writes the target only when the hash of
+# the files' contents and the settings changes. Stages depend on these keys, so
+# make reruns a stage when its inputs change and not when they are touched.
+# Keys are listed as .PRECIOUS, so that a failed stage never deletes one.
+define content_key
+	@mkdir -p $(@D)
+	@next=$@.$$$$; \
+	{ printf '%s\n' '$(strip $(2))'; sha256sum $(1) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $$next; \
+	if cmp -s $$next $@; then rm -f $$next; else mv $$next $@; echo "key $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin, so flops map to DFFHQNx* and are swapped
+# for SDFHx* after the floorplan.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ABC_AREA ?= 1
+SYNTH_SETTINGS := $(SYNTH_DONT_USE) ABC_AREA=$(ABC_AREA)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS) \
+  'DONT_USE_CELLS=$(SYNTH_DONT_USE)' ABC_AREA=$(ABC_AREA)
+SYNTH_SCRIPTS := $(PROJECT_DIR)/flow/synth/synth.tcl $(PROJECT_DIR)/flow/synth/orfs.mk
+design_files = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/$(1).json))
+
+# $(call synthesize,DESIGN,TARGET) runs the stock synthesis steps with the
+# project's script into build/synth/DESIGN, starting afresh.
+define synthesize
+	rm -rf $(BUILD_DIR)/synth/$(1)
+	mkdir -p $(BUILD_DIR)/synth/$(1)
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/synth/$(1).mk WORK_HOME=$(BUILD_DIR)/synth/$(1) $(2) \
+	  > $(BUILD_DIR)/synth/$(1)/make.log 2>&1 || { tail -40 $(BUILD_DIR)/synth/$(1)/make.log; exit 1; }
+	@grep -A60 "Chip area" $(BUILD_DIR)/synth/$(1)/reports/asap7/$(1)/base/synth_stat.txt | head -5
+endef

@@ -1,0 +1,125 @@
+LANE_DIR := $(BUILD_DIR)/rtu_lane
+LANE_SYNTH_DB := $(BUILD_DIR)/synth/rtu_lane/results/asap7/rtu_lane/base/1_synth.odb
+LANE_SDC := $(PROJECT_DIR)/constraints/rtu_lane.func.sdc
+LANE_SCRIPTS := $(PROJECT_DIR)/flow/lane
+
+# LIBRARIES
+lane_libraries = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+LANE_SLOW_LIBS := $(call lane_libraries,SS)
+LANE_FAST_LIBS := $(call lane_libraries,FF)
+
+# FLOORPLAN
+# The core holds the synthesized cells with scan flops and taps, grown by 20%
+# for the clock tree and repair, at 58%. Width over height follows the slot
+# of the 6 x 4 grid, 1.3 x 4 / 6.
+LANE_UTILIZATION := 0.58
+LANE_GROWTH := 1.20
+LANE_ASPECT := 0.866
+LANE_MARGIN_ROWS := 2
+LANE_MARGIN_SITES := 10
+LANE_TAP_DISTANCE := 25
+
+# PINS
+# Every signal pin is on the north edge, which faces the channel. Groups run
+# west to east: broadcast, then clock, stall and reset, whose loads span the
+# whole lane, near the middle, then the load bus, hits and scan. Single pins
+# take the first layer.
+LANE_PIN_EDGE := north
+LANE_PIN_LAYERS := M5 M3
+LANE_PIN_GROUPS := bcast_* clk stall rst load_* hit_* scan_*
+
+# POWER GRID
+LANE_SUPPLY_LAYER := M5
+LANE_STRAP_PITCH := 5.4
+
+# SCAN
+LANE_SCAN_CHAINS := 4
+
+# PLACEMENT
+LANE_PLACE_DENSITY := 0.62
+
+# ROUTING
+LANE_MIN_ROUTING_LAYER := M2
+LANE_MAX_ROUTING_LAYER := M5
+
+LANE_SETTING_NAMES := UTILIZATION GROWTH ASPECT MARGIN_ROWS MARGIN_SITES TAP_DISTANCE PIN_EDGE \
+  PIN_LAYERS PIN_GROUPS SUPPLY_LAYER STRAP_PITCH SCAN_CHAINS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+LANE_SETTINGS := $(foreach name,$(LANE_SETTING_NAMES),LANE_$(name)=$(LANE_$(name)))
+LANE_ENV := env PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LANE_DIR=$(LANE_DIR) \
+  LANE_SYNTH_DB=$(LANE_SYNTH_DB) LANE_SDC=$(LANE_SDC) THREADS=$(THREADS) \
+  SLOW_LIBS='$(LANE_SLOW_LIBS)' FAST_LIBS='$(LANE_FAST_LIBS)' \
+  MAX_ROUTING_LAYER=$(LANE_MAX_ROUTING_LAYER) MIN_ROUTING_LAYER=$(LANE_MIN_ROUTING_LAYER) \
+  $(foreach name,$(LANE_SETTING_NAMES),LANE_$(name)='$(LANE_$(name))')
+
+# $(call lane_stage,SCRIPT) runs one stage in a fresh OpenROAD session.
+define lane_stage
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
+	@echo "rtu_lane $(1)"
+	@start=$$(date +%s); \
+	$(LANE_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_DIR)/logs/$(1).log \
+	  $(LANE_SCRIPTS)/$(1).tcl > /dev/null 2>&1 || { tail -30 $(LANE_DIR)/logs/$(1).log; exit 1; }; \
+	echo "rtu_lane $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# KEYS
+.PRECIOUS: $(foreach stage,synth floorplan scan_swap pdn global_place scan_stitch repair_timing detail_place, \
+  $(LANE_DIR)/keys/$(stage).key)
+LANE_COMMON := $(LANE_SCRIPTS)/open.tcl $(LANE_SDC)
+$(LANE_DIR)/keys/synth.key: FORCE
+	$(call content_key,$(call design_files,rtu_lane) $(SYNTH_SCRIPTS) $(PROJECT_DIR)/flow/synth/rtu_lane.mk,$(SYNTH_SETTINGS))
+$(LANE_DIR)/keys/floorplan.key: $(LANE_DIR)/keys/synth.key FORCE
+	$(call content_key,$< $(LANE_COMMON) $(LANE_SCRIPTS)/floorplan.tcl,$(LANE_SETTINGS))
+$(LANE_DIR)/keys/scan_swap.key: $(LANE_DIR)/keys/floorplan.key FORCE
+	$(call content_key,$< $(LANE_COMMON) $(LANE_SCRIPTS)/scan_swap.tcl $(PROJECT_DIR)/flow/scan/scan.tcl,)
+$(LANE_DIR)/keys/pdn.key: $(LANE_DIR)/keys/scan_swap.key FORCE
+	$(call content_key,$< $(LANE_COMMON) $(LANE_SCRIPTS)/pdn.tcl,$(LANE_SETTINGS))
+$(LANE_DIR)/keys/global_place.key: $(LANE_DIR)/keys/pdn.key FORCE
+	$(call content_key,$< $(LANE_COMMON) $(LANE_SCRIPTS)/global_place.tcl,$(LANE_SETTINGS))
+$(LANE_DIR)/keys/scan_stitch.key: $(LANE_DIR)/keys/global_place.key FORCE
+	$(call content_key,$< $(LANE_COMMON) $(LANE_SCRIPTS)/scan_stitch.tcl $(PROJECT_DIR)/flow/scan/scan.tcl,$(LANE_SETTINGS))
+$(LANE_DIR)/keys/repair_timing.key: $(LANE_DIR)/keys/scan_stitch.key FORCE
+	$(call content_key,$< $(LANE_COMMON) $(LANE_SCRIPTS)/repair_timing.tcl,$(LANE_SETTINGS))
+$(LANE_DIR)/keys/detail_place.key: $(LANE_DIR)/keys/repair_timing.key FORCE
+	$(call content_key,$< $(LANE_COMMON) $(LANE_SCRIPTS)/detail_place.tcl,$(LANE_SETTINGS))
+
+# STAGES
+$(LANE_SYNTH_DB): $(LANE_DIR)/keys/synth.key
+	$(call synthesize,rtu_lane,synth)
+	mkdir -p $(LANE_DIR)
+	cp $(dir $@)1_2_yosys.v $(LANE_DIR)/1_synth.v
+$(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/keys/floorplan.key | $(LANE_SYNTH_DB)
+	$(call lane_stage,floorplan)
+$(LANE_DIR)/2_2_scan_swap.odb: $(LANE_DIR)/keys/scan_swap.key | $(LANE_DIR)/2_1_floorplan.odb
+	$(call lane_stage,scan_swap)
+$(LANE_DIR)/2_3_pdn.odb: $(LANE_DIR)/keys/pdn.key | $(LANE_DIR)/2_2_scan_swap.odb
+	$(call lane_stage,pdn)
+$(LANE_DIR)/3_1_global_place.odb: $(LANE_DIR)/keys/global_place.key | $(LANE_DIR)/2_3_pdn.odb
+	$(call lane_stage,global_place)
+$(LANE_DIR)/3_2_scan_stitch.odb: $(LANE_DIR)/keys/scan_stitch.key | $(LANE_DIR)/3_1_global_place.odb
+	$(call lane_stage,scan_stitch)
+$(LANE_DIR)/3_3_repair_timing.odb: $(LANE_DIR)/keys/repair_timing.key | $(LANE_DIR)/3_2_scan_stitch.odb
+	$(call lane_stage,repair_timing)
+$(LANE_DIR)/3_4_detail_place.odb: $(LANE_DIR)/keys/detail_place.key | $(LANE_DIR)/3_3_repair_timing.odb
+	$(call lane_stage,detail_place)
+
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place
+lane-synth: $(LANE_SYNTH_DB)
+lane-floorplan: $(LANE_DIR)/2_1_floorplan.odb
+lane-global-place: $(LANE_DIR)/3_2_scan_stitch.odb
+lane-place: $(LANE_DIR)/3_4_detail_place.odb
+
+# CI
+# The lane is placed globally and stitched, then held to its early sign-off
+# and to the floorplan and scan targets.
+LANE_PLACED_DB := $(LANE_DIR)/3_2_scan_stitch.odb
+.PHONY: ci-lane lane-early check-floorplan check-floorplan-selftest
+ci-lane: lane-early check-floorplan
+lane-early: $(LANE_PLACED_DB)
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/rtu_lane.toml --early $(LANE_PLACED_DB)
+
+check-floorplan: $(LANE_PLACED_DB)
+	cd $(PROJECT_DIR) && CHECK_DB=$(LANE_PLACED_DB) CHECK_SETTINGS=flow/lane.mk \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+check-floorplan-selftest: $(LANE_PLACED_DB)
+	cd $(PROJECT_DIR) && CHECK_DB=$(LANE_PLACED_DB) scripts/check_floorplan.selftest.sh

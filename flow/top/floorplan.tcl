@@ -1,0 +1,391 @@
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(LANE_LEF)
+read_verilog $::env(TOP_NETLIST)
+link_design rtu_top
+
+set block [ord::get_db_block]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc um {dbu} {
+  return [format %.3f [ord::dbu_to_microns $dbu]]
+}
+
+proc sites {length} {
+  return [expr {int(ceil([ord::microns_to_dbu $length] / double($::site_width)))}]
+}
+
+proc rows {length} {
+  return [expr {int(ceil([ord::microns_to_dbu $length] / double($::row_height)))}]
+}
+
+proc whole {length step} {
+  return [expr {int(floor([ord::microns_to_dbu $length] / double($step)))}]
+}
+
+# LANE TILES
+# The lanes are every instance of rtu_lane, ordered by the index in their name.
+proc lane_index {inst} {
+  set indices [regexp -all -inline {\[(\d+)\\?\]} [$inst getName]]
+  if {[llength $indices] == 0} {
+    error "no lane index in [$inst getName]"
+  }
+  return [lindex $indices end]
+}
+
+proc by_lane_index {a b} {
+  return [expr {[lane_index $a] - [lane_index $b]}]
+}
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtu_lane"} {
+    lappend lanes $inst
+  }
+}
+set lanes [lsort -command by_lane_index $lanes]
+set lane_count [llength $lanes]
+if {$lane_count < 12 || $lane_count > 16} {
+  error "found $lane_count rtu_lane instances, expected 12 to 16"
+}
+
+set lane_master [[lindex $lanes 0] getMaster]
+set tile_sites [expr {int(ceil([$lane_master getWidth] / double($site_width)))}]
+set tile_rows [expr {int(ceil([$lane_master getHeight] / double($row_height)))}]
+if {$tile_sites * $site_width != [$lane_master getWidth] ||
+    $tile_rows * $row_height != [$lane_master getHeight]} {
+  puts "WARNING: rtu_lane is not whole sites and rows, its slot is rounded up"
+}
+
+# OUTLINE
+# Channels, edge margins and the notch gap are the least we plan, rounded up
+# to the grid, and the largest channel is rounded down. The whole-row outline
+# adds its remainder to them.
+set channel [sites 8.0]
+set channel_max [whole 12.0 $site_width]
+set margin [sites 8.0]
+set notch_gap [sites 4.0]
+set channel_rows [rows 8.0]
+set channel_max_rows [whole 12.0 $row_height]
+set margin_rows [rows 8.0]
+set notch_gap_rows [rows 4.0]
+
+set half_width_min [expr {$margin + 3 * $tile_sites + 2 * $channel + $notch_gap}]
+set half_height_min [expr {$margin_rows + 2 * $tile_rows + $channel_rows + $notch_gap_rows}]
+
+# H is 4k rows, so W = 1.3 H is 26k sites and both half lines lie on the
+# row and site grid (0.351 um of width for every 0.27 um row).
+set k [expr {max(($half_height_min + 1) / 2, ($half_width_min + 12) / 13)}]
+set height_rows [expr {4 * $k}]
+set width_sites [expr {26 * $k}]
+set half_rows [expr {2 * $k}]
+set half_sites [expr {13 * $k}]
+
+set extra [expr {$half_sites - $half_width_min}]
+set grow [expr {min($extra / 3, $channel_max - $channel)}]
+set channel [expr {$channel + $grow}]
+set margin [expr {$margin + $extra - 2 * $grow}]
+
+set extra [expr {$half_rows - $half_height_min}]
+set grow [expr {min($extra / 2, $channel_max_rows - $channel_rows)}]
+set channel_rows [expr {$channel_rows + $grow}]
+set margin_rows [expr {$margin_rows + $extra - $grow}]
+
+set width [expr {$width_sites * $site_width}]
+set height [expr {$height_rows * $row_height}]
+set half_width [expr {$half_sites * $site_width}]
+set half_height [expr {$half_rows * $row_height}]
+
+# SLOTS
+# Columns 0 to 2 and rows 0 and 1 lie west and south of the half lines.
+set column_x {}
+foreach start [list $margin \
+    [expr {$margin + $tile_sites + $channel}] \
+    [expr {$margin + 2 * ($tile_sites + $channel)}] \
+    [expr {$half_sites + $notch_gap}] \
+    [expr {$half_sites + $notch_gap + $tile_sites + $channel}] \
+    [expr {$half_sites + $notch_gap + 2 * ($tile_sites + $channel)}]] {
+  lappend column_x [expr {$start * $site_width}]
+}
+set row_y {}
+foreach start [list $margin_rows \
+    [expr {$margin_rows + $tile_rows + $channel_rows}] \
+    [expr {$half_rows + $notch_gap_rows}] \
+    [expr {$half_rows + $notch_gap_rows + $tile_rows + $channel_rows}]] {
+  lappend row_y [expr {$start * $row_height}]
+}
+set tile_width [expr {$tile_sites * $site_width}]
+set tile_height [expr {$tile_rows * $row_height}]
+
+set hub_x [lindex $column_x 2]
+set hub_y [lindex $row_y 1]
+set hub_width $tile_width
+set hub_height [expr {[lindex $row_y 2] + $tile_height - $hub_y}]
+set inner_corner [list [expr {$hub_x + $hub_width}] $half_height]
+
+# The path runs from the north arm's hub end out to its tip, back through the
+# elbow and out along the east arm, so each lane's neighbours in index order
+# are its neighbours on the floor.
+set path {{2 3} {1 3} {0 3} {0 2} {1 2} {1 1} {0 1} {0 0} {1 0} {2 0}
+          {3 0} {3 1} {4 1} {4 0} {5 0} {5 1}}
+
+proc slot_distance {slot} {
+  lassign $slot column row
+  set x [expr {[lindex $::column_x $column] + $::tile_width / 2}]
+  set y [expr {[lindex $::row_y $row] + $::tile_height / 2}]
+  lassign $::inner_corner corner_x corner_y
+  return [expr {abs($x - $corner_x) + abs($y - $corner_y)}]
+}
+
+# With fewer than 16 lanes the slots nearest the hub are used, still in
+# path order.
+set ranked {}
+set position 0
+foreach slot $path {
+  lappend ranked [list [slot_distance $slot] $position $slot]
+  incr position
+}
+set used {}
+foreach entry [lrange [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0 [expr {$lane_count - 1}]] {
+  lappend used [lrange $entry 1 2]
+}
+set slots {}
+foreach entry [lsort -integer -index 0 $used] {
+  lappend slots [lindex $entry 1]
+}
+
+# DIE AND CORE
+# The die is the L itself, and the core is the L drawn in by four rows.
+set inset [expr {4 * $row_height}]
+set inset_x [expr {$inset / $site_width * $site_width}]
+proc outline {x_in y_in} {
+  set points [list $x_in $y_in \
+      [expr {$::width - $x_in}] $y_in \
+      [expr {$::width - $x_in}] [expr {$::half_height - $y_in}] \
+      [expr {$::half_width - $x_in}] [expr {$::half_height - $y_in}] \
+      [expr {$::half_width - $x_in}] [expr {$::height - $y_in}] \
+      $x_in [expr {$::height - $y_in}]]
+  set microns {}
+  foreach value $points {
+    lappend microns [um $value]
+  }
+  return $microns
+}
+initialize_floorplan -die_area [outline 0 0] -core_area [outline $inset_x $inset] \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# NOTCH KEEP-OUT
+# The polygon keeps rows and pins out of the notch. The placer and routers
+# work on the die's bounding box, so a blockage and an obstruction on every
+# routing layer keep cells and wires out too.
+set notch [list $half_width $half_height $width $height]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+
+# LANE PLACEMENT
+# Rows 1 and 3 are mirrored about x so that their north-edge pins turn south
+# and face the pins of rows 0 and 2 across the channel they share.
+foreach inst $lanes slot $slots {
+  lassign $slot column row
+  set orientation [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setOrient $orientation
+  $inst setLocation [lindex $column_x $column] [lindex $row_y $row]
+  $inst setPlacementStatus FIRM
+}
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y 0.54
+
+# PINS
+# Pins sit on every third track of the edge's layer, 0.24 um deep.
+set pin_depth [ord::microns_to_dbu 0.24]
+set pin_tracks 3
+
+# Port names are matched and ordered without the escapes of their bus bits.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc bus_order {a b} {
+  regexp {^([^\[]*)(\[(\d+)\])?} [plain $a] -> base_a - index_a
+  regexp {^([^\[]*)(\[(\d+)\])?} [plain $b] -> base_b - index_b
+  if {$base_a ne $base_b} {
+    return [string compare $base_a $base_b]
+  }
+  if {$index_a eq "" || $index_b eq ""} {
+    return 0
+  }
+  return [expr {$index_a - $index_b}]
+}
+
+proc ports {args} {
+  set names {}
+  foreach pattern $args {
+    set matched {}
+    foreach term [$::block getBTerms] {
+      set name [$term getName]
+      if {[$term getSigType] ni {POWER GROUND} && [regexp "^$pattern\$" [plain $name]]
+          && $name ni $names} {
+        lappend matched $name
+      }
+    }
+    lappend names {*}[lsort -command bus_order $matched]
+  }
+  return $names
+}
+
+# Each edge of the L: the layer of its pins, the fixed coordinate, the span
+# along it and the side of the line on which the block lies.
+set edges [dict create \
+  west       [list M4 x 0 0 $height +1] \
+  south      [list M5 y 0 0 $width +1] \
+  east       [list M4 x $width 0 $half_height -1] \
+  notch_south [list M5 y $half_height $half_width $width -1] \
+  notch_west [list M4 x $half_width $half_height $height -1] \
+  north      [list M5 y $height 0 $half_width -1]]
+
+proc track_pattern {layer axis} {
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+# Places a list of pins along an edge, in order, from the track nearest to
+# start and in the direction of step (+1 or -1), or centred on start.
+proc place_edge_pins {names edge start {direction center}} {
+  lassign [dict get $::edges $edge] layer axis fixed low high side
+  lassign [track_pattern $layer $axis] origin step
+  set pitch [expr {$::pin_tracks * $step}]
+  set width [[[ord::get_db_tech] findLayer $layer] getWidth]
+  if {$direction eq "center"} {
+    set start [expr {$start - ([llength $names] - 1) * $pitch / 2}]
+    set direction 1
+  }
+  set track [expr {($start - $origin) / double($step)}]
+  set track [expr {int($direction > 0 ? ceil($track) : floor($track))}]
+  set first [expr {$origin + $track * $step}]
+  set last [expr {$first + $direction * ([llength $names] - 1) * $pitch}]
+  if {min($first, $last) < $low + $::inset || max($first, $last) > $high - $::inset} {
+    error "[llength $names] pins from [plain [lindex $names 0]] do not fit on the $edge edge"
+  }
+  set position $first
+  foreach name $names {
+    set depth_center [expr {$fixed + $side * $::pin_depth / 2}]
+    if {$axis eq "x"} {
+      set location [list [um $depth_center] [um $position]]
+      set size [list [um $::pin_depth] [um $width]]
+    } else {
+      set location [list [um $position] [um $depth_center]]
+      set size [list [um $width] [um $::pin_depth]]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+    set position [expr {$position + $direction * $pitch}]
+  }
+}
+
+# Nearest edge of the L to a point, and the point's projection on it.
+proc nearest_edge {x y} {
+  set best {}
+  dict for {edge spec} $::edges {
+    lassign $spec layer axis fixed low high side
+    if {$axis eq "x"} {
+      set along [expr {min(max($y, $low + $::inset), $high - $::inset)}]
+      set distance [expr {abs($x - $fixed) + abs($y - $along)}]
+    } else {
+      set along [expr {min(max($x, $low + $::inset), $high - $::inset)}]
+      set distance [expr {abs($y - $fixed) + abs($x - $along)}]
+    }
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $edge $along]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc pin_center {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Ray intake and APB around the middle of the west edge
+place_edge_pins [ports {ray_.*} pclk presetn {apb_.*} {scan_in\[5\]} {scan_out\[5\]}] \
+  west $half_height
+
+# Clock and reset at the inner corner, then the shell port
+set corner_pins [ports clk rst_n scan_en {scan_in\[4\]} {scan_out\[4\]} {shell_.*}]
+place_edge_pins $corner_pins notch_west [expr {$half_height + $inset}] 1
+
+# Candidates under the hub
+place_edge_pins [ports {cand_.*}] south [expr {$hub_x + $hub_width / 2}]
+
+# Lane scan chains enter at lane 0 and leave at the last lane, at the edge
+# nearest to each.
+foreach {pattern inst pin} [list {scan_in\[[0-3]\]} [lindex $lanes 0] {scan_in[0]} \
+                                 {scan_out\[[0-3]\]} [lindex $lanes end] {scan_out[0]}] {
+  lassign [nearest_edge {*}[pin_center $inst $pin]] edge along
+  place_edge_pins [ports $pattern] $edge $along center
+}
+
+set unplaced {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$term getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "[llength $unplaced] ports without a place in the floorplan: [lrange $unplaced 0 9]"
+}
+
+# REPORT
+puts "OUTLINE lanes $lane_count"
+puts "OUTLINE tile [um $tile_width] x [um $tile_height] um ($tile_sites sites, $tile_rows rows)"
+puts "OUTLINE box [um $width] x [um $height] um ($width_sites sites, $height_rows rows), aspect [format %.4f [expr {double($width) / $height}]]"
+puts "OUTLINE channels [um [expr {$channel * $site_width}]] um between columns, [um [expr {$channel_rows * $row_height}]] um between rows"
+puts "OUTLINE margins [um [expr {$margin * $site_width}]] um west and east, [um [expr {$margin_rows * $row_height}]] um south and north, [um [expr {$notch_gap * $site_width}]] and [um [expr {$notch_gap_rows * $row_height}]] um to the notch"
+puts "OUTLINE hub [um $hub_width] x [um $hub_height] um, [format %.0f [expr {[ord::dbu_to_microns $hub_width] * [ord::dbu_to_microns $hub_height]}]] um2"
+puts "OUTLINE L area [format %.0f [expr {0.75 * [ord::dbu_to_microns $width] * [ord::dbu_to_microns $height]}]] um2"
+# Distances run from the hub's inner corner to a lane's centre and to the
+# middle of its pin edge.
+proc pin_edge_distance {slot} {
+  lassign $slot column row
+  set x [expr {[lindex $::column_x $column] + $::tile_width / 2}]
+  set y [expr {[lindex $::row_y $row] + ($row % 2 ? 0 : $::tile_height)}]
+  lassign $::inner_corner corner_x corner_y
+  return [expr {abs($x - $corner_x) + abs($y - $corner_y)}]
+}
+
+set farthest [dict create]
+foreach inst $lanes slot $slots {
+  lassign $slot column row
+  set arm [expr {$row >= 2 ? "north" : ($column >= 3 ? "east" : "elbow")}]
+  set distance [slot_distance $slot]
+  puts "OUTLINE lane [lane_index $inst] slot $slot [$inst getOrient] at\
+        [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]],\
+        [um $distance] um to its centre, [um [pin_edge_distance $slot]] um to its pin edge"
+  if {![dict exists $farthest $arm] || $distance > [lindex [dict get $farthest $arm] 0]} {
+    dict set farthest $arm [list $distance [lane_index $inst] [pin_edge_distance $slot]]
+  }
+}
+dict for {arm entry} $farthest {
+  lassign $entry distance index edge
+  puts "OUTLINE farthest lane of the $arm arm: lane $index, [um $distance] um to its centre,\
+        [um $edge] um to its pin edge"
+}
+
+write_db $::env(OUT_DIR)/1_floorplan.odb

@@ -1,0 +1,108 @@
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(LANE_LEF)
+read_db $::env(OUT_DIR)/1_floorplan.odb
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# HUB AND CHANNEL GRID
+# M6 and M7 carry the trunks over the lanes, so the grid skips them: the M5
+# straps of the hub and channels stack straight up to M8. The core is the L,
+# so every strap ends at the notch.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# The default V6 and V7 arrays stand 34 nm apart where the rules want 45,
+# and the default V8 arrays break the GDS check: space their cuts out.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# LANE STACKS
+# Each lane's M5 straps get via stacks from the M8 straps above them.
+define_pdn_grid -macro -name lanes -cells rtu_lane -voltage_domains CORE \
+  -orient {R0 MX} -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.08
+
+pdngen
+
+# Every strap, stack and lane pin must hang together on each net.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# FEED POINTS
+# The chip's bumps sit on a 50 um pitch for each rail, VSS offset from VDD by
+# half a pitch in both directions. A bump's 16 um pad lands on every M9
+# strap of its net under it, and each landing is one feed point.
+set bump_pitch 50.0
+set pad 16.0
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set half_width [expr {$width / 2}]
+set half_height [expr {$height / 2}]
+
+proc in_block {x y size} {
+  set low_x [expr {$x - $size / 2}]
+  set low_y [expr {$y - $size / 2}]
+  set high_x [expr {$x + $size / 2}]
+  set high_y [expr {$y + $size / 2}]
+  if {$low_x < 0 || $low_y < 0 || $high_x > $::width || $high_y > $::height} {
+    return 0
+  }
+  return [expr {$high_x <= $::half_width || $high_y <= $::half_height}]
+}
+
+proc m9_straps {net} {
+  set centers {}
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend centers [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+      }
+    }
+  }
+  return $centers
+}
+
+set sources [open $::env(OUT_DIR)/power_sources.toml w]
+puts $sources "\[power.sources\]"
+foreach net {VDD VSS} offset {25.0 50.0} {
+  set straps [m9_straps $net]
+  set points {}
+  for {set y $offset} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
+    for {set x $offset} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
+      if {![in_block $x $y $pad]} {
+        continue
+      }
+      foreach strap $straps {
+        lassign $strap strap_x low high
+        if {abs($strap_x - $x) <= $pad / 2 && $y >= $low && $y <= $high} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+        }
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    error "no feed point lands on $net"
+  }
+  puts $sources "$net = \[\n  [join $points ",\n  "]\n\]"
+  puts "PDN $net [llength $points] feed points on M9"
+}
+close $sources
+
+write_db $::env(OUT_DIR)/2_pdn.odb

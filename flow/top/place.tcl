@@ -1,0 +1,112 @@
+# CORNER
+# The top is placed and repaired at the slow corner, with the lane's view of
+# the same corner.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow
+foreach library $::env(SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+read_liberty -corner slow $::env(LANE_LIB)
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(LANE_LEF)
+read_db $::env(OUT_DIR)/2_pdn.odb
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# A constraint that matches nothing stops the flow.
+utl::redirectStringBegin
+read_sdc $::env(TOP_SDC)
+set messages [utl::redirectStringEnd]
+puts -nonewline $messages
+if {[regexp {STA-\d+\][^\n]*(not found|no valid objects)} $messages]} {
+  error "constraints name objects that are not in the netlist"
+}
+
+# An endpoint without a constraint stops the flow too.
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops
+set messages [utl::redirectStringEnd]
+puts -nonewline $messages
+if {[string match *Warning* $messages]} {
+  error "timing setup is incomplete"
+}
+
+# WIRES
+# The platform gives M8 and M9 no resistance, so they take the extraction
+# rules' figures here.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# GLOBAL PLACEMENT
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
+
+# REPAIR
+# buffer_ports and repair_design skip an input held by case analysis, such
+# as scan_en in this mode, yet its net reaches every lane. Its tree is built
+# with the case lifted, and the case is set again before timing repair.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    dict set held [get_full_name $port] $value
+    unset_case_analysis $port
+  }
+}
+estimate_parasitics -placement
+buffer_ports
+
+# Detailed placement moves cells several microns out of the crowded pin
+# edges, so repair leaves a margin for the longer wires.
+repair_design -slew_margin 20 -cap_margin 20
+dict for {port value} $held {
+  set_case_analysis $value [get_ports $port]
+}
+repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+
+# Legalizing moves cells out of the crowded strips along the pin edges, which
+# leaves a few loads over the slew limit: repair them and legalize once more.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# SUPPLY CHECK
+global_connect
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "[llength $floating] supply pins are unconnected: [lrange $floating 0 9]"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(OUT_DIR)/3_place.odb
+write_def $::env(OUT_DIR)/3_place.def

@@ -1,0 +1,15 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
+lane-1,2026-12-19,f7a7400-dirty,rtu_lane,synth,,,,,,10805.1,93350,first RTL; ABC speed script; 6202 flops 45 ICGs 6371 buffers
+lane-1,2026-12-19,f7a7400-dirty,rtu_lane,detail_place,-0.1927,-229.4,-0.0007,,,11328,,ideal clocks; hold at FF; 48% of core
+top-1,2026-12-19,f7a7400-dirty,rtu_top,synth,,,,,,4598.4,31938,lane as black box; ABC speed script; 8239 flops 134 ICGs
+lane-2,2026-12-20,a4dbe15,rtu_lane,synth,,,,,,10542.5,89923,ABC speed script; 6625 flops 50 ICGs 6162 buffers
+lane-2,2026-12-20,a4dbe15,rtu_lane,detail_place,-0.0981,-134.6,0.0011,,,11123,,ideal clocks; hold at FF; 48% of core
+lane-3,2026-12-20,a4dbe15,rtu_lane,synth,,,,,,10831.0,100050,ABC area script; 6625 flops 50 ICGs 3837 buffers; 13.9% SLVT
+lane-3,2026-12-20,a4dbe15,rtu_lane,scan_stitch,,,,,,11139.8,99499,global placement; early sign-off PARTIAL with 5 passed; check_floorplan 15 passed
+lane-3,2026-12-20,a4dbe15,rtu_lane,detail_place,-0.0307,-4.4247,0.0043,,,11557,102092,ideal clocks; hold at FF; 49% of core; 578 failing endpoints
+top-3,2026-12-20,a4dbe15-dirty,rtu_top,synth,,,,,,4761.0,33458,lane as black box; ABC area script; 16 lanes; 8265 flops 137 ICGs; early sdc FAIL on scan and shift port budgets
+top-4,2026-12-20,4dfccf8-dirty,rtu_top,synth,,,,,,4459.2,31809,lane as black box; 12 lanes; ABC area script; 7599 flops 121 ICGs 1535 buffers
+lane-4,2026-12-20,4dfccf8-dirty,rtu_lane,synth,,,,,,11056.3,100933,ABC area script; 7426 flops 52 ICGs 3810 buffers
+lane-4,2026-12-20,4dfccf8-dirty,rtu_lane,scan_stitch,,,,,,11425.7,,make ci-lane in 12 min; early sign-off PARTIAL with 5 passed; check_floorplan 15 passed
+lane-5,2026-12-20,4dfccf8-dirty,rtu_lane,synth,,,,,,10940.0,100086,ABC area script; 7160 flops 54 ICGs 3756 buffers
+lane-5,2026-12-20,4dfccf8-dirty,rtu_lane,detail_place,-0.0295,-7.026,0.0002,,,11676,101974,ideal clocks; hold at FF; 49% of core; 701 failing endpoints; no slew or cap violation

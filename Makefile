@@ -1,6 +1,7 @@
 include flow/common.mk
 include flow/lane.mk
 -include flow/top.mk
+include flow/ci.mk
 
 .DEFAULT_GOAL := ci-lane
 

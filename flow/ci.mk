@@ -2,11 +2,11 @@
 # Function checks of both levels run beside the lane's flow. Each signoff run
 # writes to a folder of its own, since a run empties its folder first.
 CI_DIR := $(BUILD_DIR)/ci
-CI_SIGNOFF_CORES ?= 5
+CI_SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-function ci-function-top ci-function-lane ci-top-early model-test
 ci: model-test
-	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-lane ci-flow
+	$(MAKE) --no-print-directory -j 3 THREADS=4 ci-function-top ci-function-lane ci-flow
 	@echo "ci: all checks passed"
 
 ci-flow: ci-lane check-floorplan-selftest ci-top-early

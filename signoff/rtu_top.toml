@@ -26,3 +26,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are added by the flow's scan step"
+
+# Scan ports in functional mode take the budget of the compute-domain ports,
+# and every port in shift mode half the shift period each way.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.427]
+output_ns = [0.0, 0.427]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

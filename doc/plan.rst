@@ -434,8 +434,13 @@ in a 6 x 4 grid. The hub takes column 2, rows 1 and 2, at the inner corner.
 The lanes fill the other slots, rows 0 and 2 in R0 and rows 1 and 3 mirrored
 (MX), so that the pin edges of two rows face the channel between them.
 
-The sizes are derived in the run records from the first synthesis and the
-routed trial lane. The rules are:
+The sizes are derived in the run records from the first synthesis and, before
+RTL freeze, from the routed trial lane. The placed lane of the first synthesis
+is 144.9 x 167.1 um, so the outline is 921.0 x 708.5 um (run record "Top
+floorplan, power grid and placement"). With 12 lanes the four slots farthest
+from the hub are empty. A grid of 4 x 4 lane slots with the hub in widened
+channels at the inner corner would hold the 12 lanes in about a quarter less
+area, and is still open. The rules are:
 
 - The lane's core is its synthesized area with scan flops, taps and 20% growth
   for the clock tree and repair, divided by 0.58.
@@ -477,12 +482,70 @@ Latency
 
 The latency run offers rays back to back with ``ray_valid`` held high, and
 each leaf's shells in the same cycle as its first ray. A ray's first-candidate
-latency is counted from its acceptance. The figure is set by the RTL's depths
-and recorded by the testbench. The limit is 64 cycles.
+latency is counted from its acceptance, and the limit is 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - intake register, rounding, axis choice
+     - 3
+   * - reciprocal (``F19_DIV_STAGES``) and shear
+     - 4
+   * - broadcast register
+     - 2
+   * - lane (``LANE_LATENCY``)
+     - 35 or more
+   * - sort input and five sort cycles
+     - 6
+   * - issue record and output register
+     - 1
+   * - total without waiting
+     - 12 + ``F19_DIV_STAGES`` + ``LANE_LATENCY``
+
+A ray accepted in the cycle after one that still waits for the broadcast
+register goes five cycles after it, which adds up to four cycles. A leaf's
+first ray never waits for its shells, because admission already allowed for
+them. So the worst case is 16 + ``F19_DIV_STAGES`` + ``LANE_LATENCY`` cycles,
+and ``LANE_LATENCY`` must stay at or below 44.
 
 Size and lane count
 -------------------
 
 ``NUM_LANES`` is a parameter of ``rtu_top`` and is set, within 12 to 16, so
 that the lanes and the top together come nearest to 450,000 cells after the
-first synthesis. The counts and the choice are recorded in the run records.
+first synthesis.
+
+The first synthesis (run record "Synthesis trial and first placed lane")
+gave these counts, so ``NUM_LANES`` is 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - flops
+     - area (um2)
+   * - ``rtu_lane``
+     - 27,000
+     - 100,050
+     - 6,625
+     - 10,831
+   * - ``rtu_top``, own logic
+     - 17,000
+     - 31,809
+     - 7,599
+     - 4,459
+   * - block with 12 lanes
+     - 450,000
+     - 1,232,409
+     -
+     -
+
+The lane is 3.7 times its estimate. Its arithmetic is 32 F19 adders, 24
+multipliers, four dividers, a square root and six binary32 subtractors, and
+these take about 85% of its cells. The estimate is corrected to these counts,
+and the lane's size stays open against the specification's size limit (1.5
+times 54,000 cells). With 12 lanes the block does 2.4 tests a cycle.

@@ -1,7 +1,6 @@
 include flow/common.mk
 include flow/lane.mk
 -include flow/top.mk
-include flow/ci.mk
 
 .DEFAULT_GOAL := ci-lane
 
@@ -18,3 +17,5 @@ $(TOP_SYNTH_NETLIST): $(BUILD_DIR)/synth/keys/rtu_top.key
 .PHONY: synth top-synth
 top-synth: $(TOP_SYNTH_NETLIST)
 synth: lane-synth top-synth
+
+include flow/ci.mk

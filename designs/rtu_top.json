@@ -74,7 +74,7 @@
       "+test=leaves",
       "+test=basic +seed=2",
       "+test=mask +seed=2",
-      "+test=reset_compute +seed=3"
+      "+test=short"
     ]
   },
   "spec": "doc/plan.rst",

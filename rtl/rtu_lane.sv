@@ -45,10 +45,11 @@ module rtu_lane (
   logic        advance;
   logic        ray_load;
   logic        swap;
+  logic        transforming;
   logic [3:1]  transform_enable;
   logic [2:0]  vertex_write;
-  logic        history_load;
-  logic        edge_load;
+  logic [2:0]  history_load;
+  logic [2:0]  edge_load;
   logic [4:0]  front_select;
   logic [4:0]  cross_select;
   logic [4:0]  edge_first_select;
@@ -80,6 +81,7 @@ module rtu_lane (
     .advance(advance),
     .ray_load(ray_load),
     .swap(swap),
+    .transforming(transforming),
     .transform_enable(transform_enable),
     .vertex_write(vertex_write),
     .history_load(history_load),
@@ -112,7 +114,7 @@ module rtu_lane (
     .load_sel(load_sel),
     .load_data(load_data),
     .swap(swap),
-    .rotate(transform_enable[1]),
+    .transforming(transforming),
     .pair(pair),
     .active_valid(shell_valid),
     .active_bad(shell_bad)

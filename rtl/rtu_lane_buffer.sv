@@ -8,7 +8,7 @@ module rtu_lane_buffer (
   input  logic         load_sel,
   input  logic [287:0] load_data,
   input  logic         swap,
-  input  logic         rotate,
+  input  logic         transforming,     // a pair in the first transform stage
   output logic [191:0] pair,             // vertex pair for the transform
   output logic         active_valid,
   output logic         active_bad
@@ -64,15 +64,21 @@ module rtu_lane_buffer (
 
   // ACTIVE BUFFER
   logic [575:0] active;
+  logic         rotate;
 
-  // The vertex pairs (v0, v1), (v2, w0) and (w1, w2) rotate down after each
-  // transform cycle, so the subtractors read bits 191:0 without a selector.
-  // Three rotations restore the order for the next ray.
+  assign rotate = advance & transforming;
+
+  // The swap stores the vertex pairs (v1, w1), (v0, v2) and (w0, w2), which
+  // rotate down after each transform cycle, so the subtractors read bits
+  // 191:0 without a selector. Three rotations restore the order for the next
+  // ray. Rays are five cycles apart, so a swap never meets a rotation. The
+  // data select therefore comes from the valid pipeline, and the broadcast
+  // ports reach only the clock enable instead of all 576 selects.
   always_ff @(posedge clk) begin
-    if (swap) begin
-      active <= {shadow_high, shadow_low};
-    end else if (rotate) begin
-      active <= {active[191:0], active[575:192]};
+    if (swap | rotate) begin
+      active <= transforming ? {active[191:0], active[575:192]}
+                             : {shadow_high[287:192], shadow_high[95:0], shadow_low[287:192],
+                                shadow_low[95:0], shadow_high[191:96], shadow_low[191:96]};
     end
   end
 

@@ -1,9 +1,9 @@
 // Lane sequencer: ray valid pipeline, stage enables, face selects and ray context.
 module rtu_lane_ctrl #(
   // Solver stages, as in the face solver
-  localparam int ROOT_STAGE = 7,
+  localparam int ROOT_STAGE = 10,
   localparam int Q_STAGE = ROOT_STAGE + rtu_pkg::F19_SQRT_STAGES,
-  localparam int EDGE_STAGE = 10,
+  localparam int EDGE_STAGE = 12,
   localparam int U_FIRST = Q_STAGE + 1 > EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES
                          ? Q_STAGE + 1 : EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES,
   localparam int U_STAGE = U_FIRST + rtu_pkg::F19_DIV_STAGES,
@@ -24,12 +24,13 @@ module rtu_lane_ctrl #(
   output logic                 advance,
   output logic                 ray_load,
   output logic                 swap,
+  output logic                 transforming,      // a pair in transform stage 1
   output logic [3:1]           transform_enable,
   output logic [2:0]           vertex_write,
-  output logic                 history_load,
-  output logic                 edge_load,
+  output logic [2:0]           history_load,      // one bit a vertex pair
+  output logic [2:0]           edge_load,
   output logic [4:0]           front_select,      // one-hot face in solver stage 1
-  output logic [4:0]           cross_select,      // stage 2
+  output logic [4:0]           cross_select,      // stage 4
   output logic [4:0]           edge_first_select, // stage before the edge stage
   output logic [4:0]           edge_select,       // edge stage
   output logic [CHECK_STAGE:1] face_enable,
@@ -49,9 +50,9 @@ module rtu_lane_ctrl #(
   // Cycles after bcast_valid, without stall, at which each step starts.
   // Face f is in solver stage s at FACE_START + s - 1 + f.
   localparam int VERTEX_WRITE = 4;     // transformed pair 0 written
-  localparam int HISTORY_LOAD = 9;
+  localparam int HISTORY_LOAD = VERTEX_WRITE + 5;
+  localparam int EDGE_LOAD = HISTORY_LOAD + 5;
   localparam int FACE_START = 6;
-  localparam int EDGE_LOAD = FACE_START + EDGE_STAGE - 2;
   localparam int CHECK = FACE_START + CHECK_STAGE - 1;
   localparam int MERGE_START = CHECK + 1;
   localparam int RESULT = MERGE_START + 5;
@@ -61,11 +62,11 @@ module rtu_lane_ctrl #(
 
   assign advance = ~stall;
 
+  // The reset is folded into the load enable, so that the stall reaches a
+  // clock gate and not the data input of every bit.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ray_stage <= '0;
-    end else if (advance) begin
-      ray_stage <= {ray_stage[RESULT - 1:1], bcast_valid};
+    if (rst | advance) begin
+      ray_stage <= rst ? '0 : {ray_stage[RESULT - 1:1], bcast_valid};
     end
   end
 
@@ -74,7 +75,8 @@ module rtu_lane_ctrl #(
   assign swap = advance & bcast_valid & bcast_swap;
 
   // TRANSFORM
-  assign transform_enable[1] = advance & (|ray_stage[3:1]);
+  assign transforming = |ray_stage[3:1];
+  assign transform_enable[1] = advance & transforming;
   assign transform_enable[2] = advance & (|ray_stage[4:2]);
   assign transform_enable[3] = advance & (|ray_stage[5:3]);
 
@@ -82,15 +84,19 @@ module rtu_lane_ctrl #(
     assign vertex_write[p] = advance & ray_stage[VERTEX_WRITE + p];
   end
 
-  assign history_load = advance & ray_stage[HISTORY_LOAD];
-  assign edge_load = advance & ray_stage[EDGE_LOAD];
+  // Each copy of a pair is taken in the cycle in which the next ray may
+  // replace that pair in the copy before it.
+  for (genvar p = 0; p < 3; p++) begin : g_vertex_copy
+    assign history_load[p] = advance & ray_stage[HISTORY_LOAD + p];
+    assign edge_load[p] = advance & ray_stage[EDGE_LOAD + p];
+  end
 
   // FACE SOLVER
   // Rays are at least five cycles apart, so at most one of the five bits
   // behind each stage is set. The selects come straight from the valid
   // pipeline to keep decode logic off the operand paths.
   assign front_select = ray_stage[FACE_START + 4:FACE_START];
-  assign cross_select = ray_stage[FACE_START + 5:FACE_START + 1];
+  assign cross_select = ray_stage[FACE_START + 7:FACE_START + 3];
   assign edge_first_select = ray_stage[FACE_START + EDGE_STAGE + 2:FACE_START + EDGE_STAGE - 2];
   assign edge_select = ray_stage[FACE_START + EDGE_STAGE + 3:FACE_START + EDGE_STAGE - 1];
 

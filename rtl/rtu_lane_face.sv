@@ -2,9 +2,9 @@
 module rtu_lane_face #(
   // Solver stages, numbered from 1. The square root and the dividers take
   // the stage counts of their units.
-  localparam int ROOT_STAGE = 7,                   // first square root stage
+  localparam int ROOT_STAGE = 10,                  // first square root stage
   localparam int Q_STAGE = ROOT_STAGE + rtu_pkg::F19_SQRT_STAGES,
-  localparam int EDGE_STAGE = 10,                  // first edge term stage
+  localparam int EDGE_STAGE = 12,                  // first edge term stage
   localparam int U_FIRST = Q_STAGE + 1 > EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES
                          ? Q_STAGE + 1 : EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES,
   localparam int U_STAGE = U_FIRST + rtu_pkg::F19_DIV_STAGES,
@@ -17,13 +17,13 @@ module rtu_lane_face #(
   input  logic         root_enable,      // square root pipeline
   input  logic         u_divide_enable,
   input  logic         v_divide_enable,
-  input  logic         history_load,
-  input  logic         edge_load,
+  input  logic [2:0]   history_load,     // one bit a vertex pair
+  input  logic [2:0]   edge_load,
   input  logic [4:0]   front_select,     // one-hot face in stage 1
-  input  logic [4:0]   cross_select,     // stage 2
+  input  logic [4:0]   cross_select,     // stage 4
   input  logic [4:0]   edge_first_select,  // stage before the edge stage
   input  logic [4:0]   edge_select,        // edge stage
-  input  logic [341:0] vertices,         // v0 v1 v2 w0 w1 w2, each {z, y, x}
+  input  logic [341:0] vertices,         // slots 0 to 5 in pair order, each {z, y, x}
   input  logic         ray_good,
   input  logic [18:0]  tmin,
   input  logic [18:0]  tmax,
@@ -92,52 +92,61 @@ module rtu_lane_face #(
                   | ({57{select[3]}} & face3) | ({57{select[4]}} & face4);
   endfunction
 
+  // VERTEX SLOTS
+  // The transform writes the pairs (v1, w1), (v0, v2) and (w0, w2) into
+  // slots 0 and 1, 2 and 3, 4 and 5.
+  localparam int V0 = 2;
+  localparam int V1 = 0;
+  localparam int V2 = 3;
+  localparam int W0 = 4;
+  localparam int W1 = 1;
+  localparam int W2 = 5;
+
   // VERTEX HISTORY
   // The stage 1 selection reads the newest vertices, which the next ray starts
-  // to overwrite after its own transform. Two older copies keep each ray's
-  // vertices long enough for face 4 and for the edge terms.
+  // to overwrite after its own transform. Two older copies, each loaded pair
+  // by pair just before the next ray replaces that pair, keep each ray's
+  // vertices long enough for the edge terms.
   logic [341:0] history;
   logic [341:0] edge_vertices;
 
-  always_ff @(posedge clk) begin
-    if (history_load) begin
-      history <= vertices;
+  for (genvar p = 0; p < 3; p++) begin : g_history
+    always_ff @(posedge clk) begin
+      if (history_load[p]) begin
+        history[114 * p +: 114] <= vertices[114 * p +: 114];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (edge_load) begin
-      edge_vertices <= history;
+    always_ff @(posedge clk) begin
+      if (edge_load[p]) begin
+        edge_vertices[114 * p +: 114] <= history[114 * p +: 114];
+      end
     end
   end
 
   logic [56:0] newest [6];
-  logic [56:0] older [6];
   logic [56:0] oldest [6];
 
   for (genvar k = 0; k < 6; k++) begin : g_vertex
     assign newest[k] = vertices[57 * k +: 57];
-    assign older[k] = history[57 * k +: 57];
     assign oldest[k] = edge_vertices[57 * k +: 57];
   end
 
-  // STAGE 1: CORNER PRODUCTS
+  // STAGE 1: OPERAND SELECT
   // A ray's five faces need 13 distinct cross products c(P, Q) = Px*Qy - Py*Qx,
   // so three cross units serve them. The caps have Fa = F0 and Fb = F2, F0 of
-  // faces 3 and 4 is F2 of the face before, and c(v0, w0), made beside face 0,
+  // faces 3 and 4 is F2 of the face before, and c(v0, w0), made beside face 1,
   // is F0 of face 2 and F2 of face 4.
   //
   //   face   unit 0      unit 1      unit 2
-  //   0      c(v0, v2)   c(v1, v2)   c(v0, w0)
-  //   1      c(w0, w2)   c(w1, w2)   -
+  //   0      c(v0, v2)   c(v1, v2)   -
+  //   1      c(w0, w2)   c(w1, w2)   c(v0, w0)
   //   2      c(v1, w0)   c(v1, w1)   c(v0, w1)
   //   3      c(v2, w1)   c(v2, w2)   c(v1, w2)
   //   4      c(v0, w2)   -           c(v2, w0)
-  //
-  // Face 4 reads v0 from the history copy, since the next ray may already
-  // have replaced it in the newest vertices.
   logic [37:0] recent [6];         // x and y of the newest vertices
-  logic [37:0] held_v0;
+  logic [37:0] left_next [3];
+  logic [37:0] right_next [3];
   logic [37:0] left [3];           // x in 18:0, y in 37:19
   logic [37:0] right [3];
 
@@ -145,15 +154,23 @@ module rtu_lane_face #(
     assign recent[k] = newest[k][37:0];
   end
 
-  assign held_v0 = older[0][37:0];
+  assign left_next[0] = choose_point(front_select, recent[V0], recent[W0], recent[V1], recent[V2], recent[V0]);
+  assign right_next[0] = choose_point(front_select, recent[V2], recent[W2], recent[W0], recent[W1], recent[W2]);
+  assign left_next[1] = choose_point(front_select, recent[V1], recent[W1], recent[V1], recent[V2], 38'd0);
+  assign right_next[1] = choose_point(front_select, recent[V2], recent[W2], recent[W1], recent[W2], 38'd0);
+  assign left_next[2] = choose_point(front_select, 38'd0, recent[V0], recent[V0], recent[V1], recent[V2]);
+  assign right_next[2] = choose_point(front_select, 38'd0, recent[W0], recent[W1], recent[W2], recent[W0]);
 
-  assign left[0] = choose_point(front_select, recent[0], recent[3], recent[1], recent[2], held_v0);
-  assign right[0] = choose_point(front_select, recent[2], recent[5], recent[3], recent[4], recent[5]);
-  assign left[1] = choose_point(front_select, recent[1], recent[4], recent[1], recent[2], 38'd0);
-  assign right[1] = choose_point(front_select, recent[2], recent[5], recent[4], recent[5], 38'd0);
-  assign left[2] = choose_point(front_select, recent[0], 38'd0, recent[0], recent[1], recent[2]);
-  assign right[2] = choose_point(front_select, recent[3], 38'd0, recent[4], recent[5], recent[3]);
+  for (genvar k = 0; k < 3; k++) begin : g_operand
+    always_ff @(posedge clk) begin
+      if (stage_enable[1]) begin
+        left[k] <= left_next[k];
+        right[k] <= right_next[k];
+      end
+    end
+  end
 
+  // STAGE 2: CORNER PRODUCTS
   logic [18:0] xy_product [3];
   logic [18:0] yx_product [3];
   logic [18:0] xy_term [3];
@@ -173,27 +190,38 @@ module rtu_lane_face #(
     );
 
     always_ff @(posedge clk) begin
-      if (stage_enable[1]) begin
+      if (stage_enable[2]) begin
         xy_term[k] <= xy_product[k];
         yx_term[k] <= yx_product[k];
       end
     end
   end
 
-  // STAGE 2: CROSS PRODUCTS F0, F2, Fa AND Fb
+  // STAGE 3: CROSS PRODUCTS
+  logic [18:0] cross_difference [3];
   logic [18:0] crossed [3];
-  logic [18:0] cross_v0w0;
-  logic [18:0] cross_next [4];
-  logic [18:0] cross_value [4];    // F0, F2, Fa, Fb
 
   for (genvar k = 0; k < 3; k++) begin : g_cross_difference
     rtu_f19_add u_cross (
       .a(xy_term[k]),
       .b(yx_term[k]),
       .subtract(1'b1),
-      .y(crossed[k])
+      .y(cross_difference[k])
     );
+
+    always_ff @(posedge clk) begin
+      if (stage_enable[3]) begin
+        crossed[k] <= cross_difference[k];
+      end
+    end
   end
+
+  // STAGE 4: F0, F2, Fa AND Fb
+  // The unit results change roles from face to face, so they are picked here
+  // between registers, away from the adders on either side.
+  logic [18:0] cross_v0w0;
+  logic [18:0] cross_next [4];
+  logic [18:0] cross_value [4];    // F0, F2, Fa, Fb
 
   assign cross_next[0] = choose_value(cross_select, crossed[0], crossed[0], cross_v0w0,
                                       cross_value[1], cross_value[1]);
@@ -205,27 +233,27 @@ module rtu_lane_face #(
                                       crossed[0], crossed[0]);
 
   always_ff @(posedge clk) begin
-    if (stage_enable[2] & cross_select[0]) begin
+    if (stage_enable[4] & cross_select[1]) begin
       cross_v0w0 <= crossed[2];
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_cross_value
     always_ff @(posedge clk) begin
-      if (stage_enable[2]) begin
+      if (stage_enable[4]) begin
         cross_value[k] <= cross_next[k];
       end
     end
   end
 
-  // STAGE 3: m AND F0 + F2
+  // STAGE 5: m AND F0 + F2
   logic [18:0] m_sum;
   logic [18:0] f_sum;
   logic [18:0] m;
   logic [18:0] f0_f2;
-  logic [18:0] f0 [3:U_FIRST - 1];
-  logic [18:0] a [4:U_FIRST - 1];
-  logic [18:0] h [4:Q_STAGE - 1];
+  logic [18:0] f0 [5:U_FIRST - 1];
+  logic [18:0] a [6:U_FIRST - 1];
+  logic [18:0] h [7:Q_STAGE - 1];
 
   rtu_f19_add u_m (
     .a(cross_value[2]),
@@ -242,16 +270,18 @@ module rtu_lane_face #(
   );
 
   always_ff @(posedge clk) begin
-    if (stage_enable[3]) begin
+    if (stage_enable[5]) begin
       m <= m_sum;
       f0_f2 <= f_sum;
-      f0[3] <= cross_value[0];
+      f0[5] <= cross_value[0];
     end
   end
 
-  // STAGE 4: a AND h
+  // STAGE 6: a AND HALF OF m
+  // The halving is registered on its own, because its exponent decrement in
+  // front of the h subtraction would not fit in one cycle with it.
   logic [18:0] a_difference;
-  logic [18:0] h_difference;
+  logic [18:0] m_half;
 
   rtu_f19_add u_a (
     .a(f0_f2),
@@ -260,47 +290,55 @@ module rtu_lane_face #(
     .y(a_difference)
   );
 
+  always_ff @(posedge clk) begin
+    if (stage_enable[6]) begin
+      a[6] <= a_difference;
+      m_half <= half(m);
+    end
+  end
+
+  // STAGE 7: h
+  logic [18:0] h_difference;
+
   rtu_f19_add u_h (
-    .a(f0[3]),
-    .b(half(m)),
+    .a(f0[6]),
+    .b(m_half),
     .subtract(1'b1),
     .y(h_difference)
   );
 
   always_ff @(posedge clk) begin
-    if (stage_enable[4]) begin
-      a[4] <= a_difference;
-      h[4] <= h_difference;
-      f0[4] <= f0[3];
+    if (stage_enable[7]) begin
+      h[7] <= h_difference;
     end
   end
 
-  // STAGE 5: h*h AND a*F0
+  // STAGE 8: h*h AND a*F0
   logic [18:0] hh_product;
   logic [18:0] af_product;
   logic [18:0] hh;
   logic [18:0] af;
 
   rtu_f19_mul u_hh (
-    .a(h[4]),
-    .b(h[4]),
+    .a(h[7]),
+    .b(h[7]),
     .y(hh_product)
   );
 
   rtu_f19_mul u_af (
-    .a(a[4]),
-    .b(f0[4]),
+    .a(a[7]),
+    .b(f0[7]),
     .y(af_product)
   );
 
   always_ff @(posedge clk) begin
-    if (stage_enable[5]) begin
+    if (stage_enable[8]) begin
       hh <= hh_product;
       af <= af_product;
     end
   end
 
-  // STAGE 6: DISCRIMINANT
+  // STAGE 9: DISCRIMINANT
   logic [18:0] discriminant_difference;
   logic [18:0] discriminant;
 
@@ -312,7 +350,7 @@ module rtu_lane_face #(
   );
 
   always_ff @(posedge clk) begin
-    if (stage_enable[6]) begin
+    if (stage_enable[9]) begin
       discriminant <= discriminant_difference;
     end
   end
@@ -330,16 +368,23 @@ module rtu_lane_face #(
   );
 
   // Carried coefficients
-  for (genvar s = 5; s < U_FIRST; s++) begin : g_carry_af
+  for (genvar s = 6; s < U_FIRST; s++) begin : g_carry_f0
     always_ff @(posedge clk) begin
       if (stage_enable[s]) begin
-        a[s] <= a[s - 1];
         f0[s] <= f0[s - 1];
       end
     end
   end
 
-  for (genvar s = 5; s < Q_STAGE; s++) begin : g_carry_h
+  for (genvar s = 7; s < U_FIRST; s++) begin : g_carry_a
+    always_ff @(posedge clk) begin
+      if (stage_enable[s]) begin
+        a[s] <= a[s - 1];
+      end
+    end
+  end
+
+  for (genvar s = 8; s < Q_STAGE; s++) begin : g_carry_h
     always_ff @(posedge clk) begin
       if (stage_enable[s]) begin
         h[s] <= h[s - 1];
@@ -392,45 +437,43 @@ module rtu_lane_face #(
   );
 
   // EDGE TERMS
-  // The operands of the first edge subtractions are selected a stage ahead,
-  // face 0 from the history copy and the others from the edge copy, to keep
-  // the selector out of the subtraction stage.
+  // The operands of the first edge subtractions are selected a stage ahead
+  // from the edge copy, to keep the selector out of the subtraction stage.
+  // P10 is taken whole there, since face 4 reads v0 in the last cycle of
+  // its pair in the edge copy.
   logic [56:0] p00_next;
   logic [56:0] p01_next;
-  logic [18:0] z10_next;
+  logic [56:0] p10_next;
   logic [18:0] z11_next;
   logic [56:0] p00;
   logic [56:0] p01;
-  logic [18:0] z10;
+  logic [56:0] p10;
   logic [18:0] z11;
 
-  assign p00_next = choose_vertex(edge_first_select, older[0], oldest[3], oldest[0],
-                                  oldest[1], oldest[2]);
-  assign p01_next = choose_vertex(edge_first_select, older[2], oldest[5], oldest[3],
-                                  oldest[4], oldest[5]);
-  assign z10_next = choose_value(edge_first_select, older[1][56:38], oldest[4][56:38],
-                                 oldest[1][56:38], oldest[2][56:38], oldest[0][56:38]);
-  assign z11_next = choose_value(edge_first_select, older[2][56:38], oldest[5][56:38],
-                                 oldest[4][56:38], oldest[5][56:38], oldest[3][56:38]);
+  assign p00_next = choose_vertex(edge_first_select, oldest[V0], oldest[W0], oldest[V0],
+                                  oldest[V1], oldest[V2]);
+  assign p01_next = choose_vertex(edge_first_select, oldest[V2], oldest[W2], oldest[W0],
+                                  oldest[W1], oldest[W2]);
+  assign p10_next = choose_vertex(edge_first_select, oldest[V1], oldest[W1], oldest[V1],
+                                  oldest[V2], oldest[V0]);
+  assign z11_next = choose_value(edge_first_select, oldest[V2][56:38], oldest[W2][56:38],
+                                 oldest[W1][56:38], oldest[W2][56:38], oldest[W0][56:38]);
 
   always_ff @(posedge clk) begin
     if (stage_enable[EDGE_STAGE - 1]) begin
       p00 <= p00_next;
       p01 <= p01_next;
-      z10 <= z10_next;
+      p10 <= p10_next;
       z11 <= z11_next;
     end
   end
 
-  // P10 and P11 in x and y go along unchanged, so they are read in the edge
-  // stage itself.
-  logic [37:0] p10_point;
+  // P11 in x and y goes along unchanged, so it is read in the edge stage
+  // itself.
   logic [37:0] p11_point;
 
-  assign p10_point = choose_point(edge_select, oldest[1][37:0], oldest[4][37:0], oldest[1][37:0],
-                                  oldest[2][37:0], oldest[0][37:0]);
-  assign p11_point = choose_point(edge_select, oldest[2][37:0], oldest[5][37:0], oldest[4][37:0],
-                                  oldest[5][37:0], oldest[3][37:0]);
+  assign p11_point = choose_point(edge_select, oldest[V2][37:0], oldest[W2][37:0], oldest[W1][37:0],
+                                  oldest[W2][37:0], oldest[W0][37:0]);
 
   // Differences from P00 to P01, z differences
   logic [18:0] dx01_difference;
@@ -466,7 +509,7 @@ module rtu_lane_face #(
   );
 
   rtu_f19_add u_ez (
-    .a(z10),
+    .a(p10[56:38]),
     .b(p00[56:38]),
     .subtract(1'b1),
     .y(ez_difference)
@@ -481,7 +524,7 @@ module rtu_lane_face #(
 
   rtu_f19_add u_dz1 (
     .a(z11),
-    .b(z10),
+    .b(p10[56:38]),
     .subtract(1'b1),
     .y(dz1_difference)
   );
@@ -495,8 +538,8 @@ module rtu_lane_face #(
       dz1 <= dz1_difference;
       x00 <= p00[18:0];
       y00 <= p00[37:19];
-      x10 <= p10_point[18:0];
-      y10 <= p10_point[37:19];
+      x10 <= p10[18:0];
+      y10 <= p10[37:19];
       x11 <= p11_point[18:0];
       y11 <= p11_point[37:19];
       z00[EDGE_STAGE] <= p00[56:38];

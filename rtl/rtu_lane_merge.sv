@@ -101,15 +101,13 @@ module rtu_lane_merge (
   assign entry_bound = odd ? tmin : lowest;
   assign exit_bound = odd ? tmax : highest;
 
+  // The reset is folded into the load enable, so that the stall reaches a
+  // clock gate and not the data input of every bit.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      hit_valid <= 1'b0;
-      hit_entry <= 19'd0;
-      hit_exit <= 19'd0;
-    end else if (advance) begin
-      hit_valid <= hit;
-      hit_entry <= hit ? step_down(entry_bound) : 19'd0;
-      hit_exit <= hit ? step_up(exit_bound) : 19'd0;
+    if (rst | advance) begin
+      hit_valid <= ~rst & hit;
+      hit_entry <= ~rst & hit ? step_down(entry_bound) : 19'd0;
+      hit_exit <= ~rst & hit ? step_up(exit_bound) : 19'd0;
     end
   end
 

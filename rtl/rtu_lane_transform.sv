@@ -7,7 +7,7 @@ module rtu_lane_transform (
   input  logic [56:0]  shear,            // Sx, Sy, Sz
   input  logic [3:1]   stage_enable,
   input  logic [2:0]   vertex_write,
-  output logic [341:0] vertices          // v0 v1 v2 w0 w1 w2, F19 {z, y, x}
+  output logic [341:0] vertices          // slots 0 to 5 in pair order, F19 {z, y, x}
 );
 
   logic [56:0] point [6];
@@ -16,8 +16,9 @@ module rtu_lane_transform (
     assign vertices[57 * k +: 57] = point[k];
   end
 
-  // Pair p covers vertices 2p and 2p+1, so the minimum cap is complete one
-  // cycle before the maximum cap. The shell buffer presents the pairs in turn.
+  // Pair p fills slots 2p and 2p+1. The shell buffer presents the pairs
+  // (v1, w1), (v0, v2) and (w0, w2) in turn, so the minimum cap is complete
+  // after two pairs.
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit
     // STAGE 1: SUBTRACT THE ORIGIN
     logic [95:0] vertex;

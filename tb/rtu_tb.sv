@@ -26,6 +26,7 @@ module rtu_tb;
   localparam int DRAIN_CYCLES   = 200;
   localparam int LATENCY_LIMIT  = 64;
   localparam int HISTORY        = 256;
+  localparam int LEAF_SLOTS     = 4;      // shell-ID table
 
   // A counter may be kept a few register stages behind its port, so a
   // snapshot is allowed to trail the port's own count by this many cycles.
@@ -980,21 +981,11 @@ module rtu_tb;
     check_counters(1);
   endtask
 
-  task automatic run_latency();
+  // Worst count of clk cycles from a ray's acceptance to its first
+  // candidate, over the rays that expect one.
+  task automatic first_candidate_latency(input string what, output int worst, output int worst_ray);
     bit expect_first [0:MAX_RAYS-1];
-    int worst;
-    int worst_ray;
     int latency;
-
-    load_case("latency");
-    power_on();
-    read_id();
-    wait_compute_ready();
-
-    ready_mode = READY_HIGH;
-    shells_follow_rays = 1;
-    start_streams(ray_count, 0);
-    wait_done();
 
     for (int r = 0; r < ray_count; r++) begin
       expect_first[r] = 0;
@@ -1006,7 +997,7 @@ module rtu_tb;
     worst_ray = 0;
     for (int r = 0; r < ray_count; r++) begin
       if (expect_first[r] && ray_first_cycle[r] < 0) begin
-        report_error($sformatf("latency: ray %0d got no candidate", r));
+        report_error($sformatf("%s: ray %0d got no candidate", what, r));
       end else if (expect_first[r]) begin
         latency = ray_first_cycle[r] - ray_accept_cycle[r];
         if (latency > worst) begin
@@ -1015,14 +1006,79 @@ module rtu_tb;
         end
       end
     end
-    $display("latency: worst ray %0d of leaf %0d, accepted in cycle %0d", worst_ray, ray_leaf[worst_ray],
-             ray_accept_cycle[worst_ray]);
-    $display("FIGURE first_candidate_cycles %0d", worst);
+    $display("%s: worst ray %0d of leaf %0d, accepted in cycle %0d, first candidate after %0d cycles", what,
+             worst_ray, ray_leaf[worst_ray], ray_accept_cycle[worst_ray], worst);
     if (worst > LATENCY_LIMIT) begin
-      report_error($sformatf("latency: ray %0d waited %0d cycles for its first candidate, limit %0d", worst_ray,
+      report_error($sformatf("%s: ray %0d waited %0d cycles for its first candidate, limit %0d", what, worst_ray,
                              worst, LATENCY_LIMIT));
     end
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    int worst_ray;
+
+    load_case("latency");
+    power_on();
+    read_id();
+    wait_compute_ready();
+
+    ready_mode = READY_HIGH;
+    shells_follow_rays = 1;
+    start_streams(ray_count, 0);
+    wait_done();
+
+    first_candidate_latency("latency", worst, worst_ray);
+    $display("FIGURE first_candidate_cycles %0d", worst);
     check_counters(meta[6][0]);
+  endtask
+
+  // One-shell, one-ray leaves back to back hold a leaf slot of the shell-ID
+  // table for only one ray, so the slots are taken and released as fast as
+  // the hub allows. Every ray hits its own shell, and no two leaves share a
+  // shell ID, so a slot rewritten before its leaf's candidate has left gives
+  // that candidate another leaf's shell ID.
+  task automatic run_short();
+    int worst;
+    int worst_ray;
+    int open_leaves;
+    int most_open;
+
+    load_case("short");
+    power_on();
+    read_id();
+    wait_compute_ready();
+    for (int k = 0; k < leaf_count; k++) begin
+      if (leaf_rays[k] != 1 || leaf_shells[k] != 1 || leaf_word[k][47:32] != 1 || leaf_mask[k] != lane_bits[15:0]) begin
+        fail_now($sformatf("case short leaf %0d is not one shell, one ray and one candidate under the full mask", k));
+      end
+      for (int j = 0; j < k; j++) begin
+        if (beat_mem[2 * j][313:288] == beat_mem[2 * k][313:288]) begin
+          fail_now($sformatf("case short: leaves %0d and %0d share shell ID %h", j, k, beat_mem[2 * k][313:288]));
+        end
+      end
+    end
+
+    ready_mode = READY_HIGH;
+    shells_follow_rays = 1;
+    start_streams(ray_count, 0);
+    most_open = 0;
+    while (!work_done) begin
+      @(posedge clk);
+      open_leaves = (beat_next + 1) / 2 - cand_next;
+      if (open_leaves > most_open) begin
+        most_open = open_leaves;
+      end
+    end
+    wait_done();
+
+    $display("short: up to %0d leaves between the first beat of their shell and their candidate", most_open);
+    if (most_open < LEAF_SLOTS) begin
+      report_error($sformatf("short: at most %0d leaves were open at once, so the %0d slots of the shell-ID table %s",
+                             most_open, LEAF_SLOTS, "were never all taken"));
+    end
+    first_candidate_latency("short", worst, worst_ray);
+    check_counters(1);
   endtask
 
   task automatic run_oversize();
@@ -1044,6 +1100,16 @@ module rtu_tb;
         wait_clk(main_draw(8));
         write_mask(leaf_mask[k], '0, $sformatf("mask for oversize leaf %0d", k));
         current = leaf_mask[k];
+      end
+
+      // The next leaf's mask is written between the first and second pass
+      // of an oversize leaf, whose later passes keep the mask it latched.
+      if (leaf_shells[k] > popcount16(leaf_mask[k]) && k + 1 < leaf_count && leaf_mask[k + 1] != current) begin
+        beat_limit = leaf_first_beat[k] + 2 * popcount16(leaf_mask[k]);
+        wait_beats(beat_limit);
+        wait_clk(main_draw(8));
+        write_mask(leaf_mask[k + 1], '0, $sformatf("mask for leaf %0d during oversize leaf %0d", k + 1, k));
+        current = leaf_mask[k + 1];
       end
       beat_limit = leaf_first_beat[k + 1];
     end
@@ -1583,6 +1649,7 @@ module rtu_tb;
       "basic":         begin cycle_limit = 60000; run_basic(); end
       "workload":      begin cycle_limit = 10000; run_workload(); end
       "latency":       begin cycle_limit = 10000; run_latency(); end
+      "short":         begin cycle_limit = 10000; run_short(); end
       "oversize":      begin cycle_limit = 40000; run_oversize(); end
       "stalls":        begin cycle_limit = 40000; run_stalls(); end
       "mask":          begin cycle_limit = 40000; run_mask(); end

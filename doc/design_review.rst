@@ -104,8 +104,8 @@ show the fault closed, and test names are the plusargs runs of
      - Four slots. A slot is freed only when the issue unit has read the
        shell IDs of its pass's last ray, and ``shell_ready`` is low while no
        slot is free.
-     - ``basic`` with runs of one-shell, one-ray leaves, every shell ID
-       checked
+     - ``short``: twelve one-shell, one-ray leaves back to back with all
+       four slots in use, every shell ID checked
    * - S2
      - With ``clk`` on the west edge, the tree reaches the far column of
        lanes about 0.6 ns after the pin. The skew limit then pushes every

@@ -14,3 +14,4 @@ lane-4,2026-12-20,4dfccf8-dirty,rtu_lane,scan_stitch,,,,,,11425.7,,make ci-lane 
 lane-5,2026-12-20,4dfccf8-dirty,rtu_lane,synth,,,,,,10940.0,100086,ABC area script; 7160 flops 54 ICGs 3756 buffers
 lane-5,2026-12-20,4dfccf8-dirty,rtu_lane,detail_place,-0.0295,-7.026,0.0002,,,11676,101974,ideal clocks; hold at FF; 49% of core; 701 failing endpoints; no slew or cap violation
 top-4,2026-12-20,4dfccf8-dirty,rtu_top,place,-0.0845,-0.4202,,,,293540,,12 lanes in 16 slots of the 6 x 4 grid; lane abstract from lane-5 detailed placement; worst paths cand_data flops pulled toward the south pins, then broadcast to lane 11 (-55.8 ps)
+lane-6,2026-12-20,3fe388b,rtu_lane,detail_place,-0.0345,-12.6,,,,11713,92657,lane RTL with three more face stages; ABC speed script; ideal clocks; hold positive; remaining violators each hold one arithmetic unit, the binary32 subtract worst

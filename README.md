@@ -26,9 +26,9 @@ full sign-off are still to come. Figures below are from the commits named in
 |---|---|---|---|
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
-| first-candidate latency | at most 64 cycles | 55 (commit 4077ca7) | testbench `latency` |
+| first-candidate latency | at most 64 cycles | 58 (commit 3fe388b) | testbench `latency` |
 | cells | about 450,000 (lane 27,000, top 17,000) | 1,232,409 (lane 100,050, top 31,809) | synthesis lane-3 and top-4, open |
-| lane setup slack at placement | within 5% of the period (-53 ps) | -29.5 ps | lane-5, ideal clocks, SS |
+| lane setup slack at placement | within 5% of the period (-53 ps) | -34.5 ps | lane-6 (commit 3fe388b), ideal clocks, SS |
 | top setup slack at placement | within 5% of the period (-53 ps) | -84.5 ps | top-4, ideal clocks, SS, open |
 | lane utilization | 58% routed | 49% placed | lane-5 |
 | outline | 1.3:1 L, north-east quarter free | 921.0 x 708.5 um, 1.3000 | top-4, `make check-outline` |
@@ -48,7 +48,8 @@ What is open:
 - The top misses its placement target. The candidate output flops are pulled
   toward the south pins, and the ray broadcast reaches the far end of the east
   arm late. With 12 lanes, four of the outline's 16 lane slots are empty.
-- The mutant check is below its bars at both levels (see `signoff/pending`).
+- The mutant check passes at both levels with little margin: top 26 of 30
+  (bar 26) and 20 of 20 in control, lane 28 of 30 and 18 of 20.
 - Clock trees, routing, GDS, hand-off views, flat timing, power and IR drop,
   scan flush simulation and the four-state reset simulation are not built yet.
 

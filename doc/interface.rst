@@ -181,8 +181,10 @@ Throughput and latency
 
 With leaves of ``NUM_LANES`` shells and 8 rays, ``cand_ready`` high and at
 most five hits a ray, the block completes ``NUM_LANES`` ray-shell tests every
-five cycles, so 200 tests per lane per 1000 cycles. A ray with more than five
-hits takes one more cycle per extra hit. With rays offered back to back and
+five cycles, so 200 tests per lane per 1000 cycles. Rays with more than five
+hits stall the block for up to one cycle per extra hit. The issue unit holds
+two sorted rays, so it absorbs an isolated ray with a few extra hits without
+a stall. With rays offered back to back and
 each leaf's shells offered with its first ray, a ray's first candidate leaves
 within 64 cycles of the ray's acceptance.
 

@@ -129,8 +129,13 @@ $(LANE_DIR)/keys/final.key: $(LANE_DIR)/keys/eco.key FORCE
 # STAGES
 $(LANE_SYNTH_DB): $(LANE_DIR)/keys/synth.key
 	$(call synthesize,rtu_lane,synth)
-	mkdir -p $(LANE_DIR)
-	cp $(dir $@)1_2_yosys.v $(LANE_DIR)/1_synth.v
+# The synthesized netlist that sign-off compares with is copied whenever the
+# synthesis is newer: copied only by the synthesis step, it stayed at an
+# earlier netlist in a build folder whose synthesis had been redone apart, and
+# lane-10's equivalence check failed against it.
+$(LANE_DIR)/1_synth.v: $(LANE_SYNTH_DB)
+	mkdir -p $(@D)
+	cp $(dir $<)1_2_yosys.v $@
 $(LANE_DIR)/2_1_floorplan.odb: $(LANE_DIR)/keys/floorplan.key | $(LANE_SYNTH_DB)
 	$(call lane_stage,floorplan)
 $(LANE_DIR)/2_2_scan_swap.odb: $(LANE_DIR)/keys/scan_swap.key | $(LANE_DIR)/2_1_floorplan.odb
@@ -202,7 +207,7 @@ lane-eco: $(LANE_DIR)/5_3_eco.tcl
 lane-final: $(LANE_DIR)/6_final.odb
 lane-views: $(LANE_VIEW_DIR)/rtu_lane_slow.lib $(LANE_DIR)/rtu_lane.lef
 lane-gds: $(LANE_DIR)/6_final.gds
-lane: lane-views lane-gds
+lane: lane-views lane-gds $(LANE_DIR)/1_synth.v
 
 # CI
 # The lane is placed globally and stitched, then held to its early sign-off

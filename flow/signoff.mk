@@ -4,7 +4,7 @@
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-lane signoff-top own-checks
-signoff-lane: lane-views lane-gds
+signoff-lane: lane-views lane-gds $(LANE_DIR)/1_synth.v
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-lane top-gds $(TOP_DIR)/1_synth.v

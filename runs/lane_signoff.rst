@@ -208,3 +208,43 @@ IR checks alone (``--only parasitics,power,ir``) read all three as OPEN, and
 the third run's electrical and hold items pass without their old rows. A
 whole run on lane-8 would therefore end SIGNOFF OPEN (setup, parasitics,
 power, IR, RTL comparison and size listed); it was not run again.
+
+Fourth run (lane-10)
+--------------------
+
+Lane-10 is ``make lane`` with the committed flow: lane-9's netlist
+(memories mapped word by word, 99,358 cells) in the tile fixed at RTL
+freeze, chain buffers named without brackets. Detailed routing ended with
+0 violations in 5,043 s on 10 threads; the ECO swapped 2,799 cells to SLVT
+in eight rounds, undid 9 for hold and left no endpoint within 5 ps.
+
+The first sign-off run failed ``equiv``: 2,491 registers differed from the
+synthesized netlist and 574 had no partner. ``build/rtu_lane/1_synth.v``
+was lane-8's netlist: the flow copied it only in the synthesis step, and
+lane-9's synthesis had been run apart. With the right netlist
+``--only equiv,rtl`` passed both. The flow now copies the netlist whenever
+the synthesis is newer (``flow/lane.mk``), and ``make lane`` and
+``make signoff-lane`` ask for it.
+
+The same run also passed every check that the committed pending rows held
+open (parasitics, setup at SS, power, IR and the RTL comparison), and the
+tool asked for those rows to be removed; they are. The second full run,
+``signoff run signoff/rtu_lane.toml -j 6 --record``::
+
+    SIGNOFF OPEN rtu_lane (not signed off): 25 passed; open: size; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: ... synth_cells=99358 ... power_mw=27.067 period_ns=1.0667 setup_slack_ns=0.005029 hold_slack_ns=8.5e-05 timed_endpoints=28824 ...
+
+Other figures of that run (``build/signoff/rtu_lane/report.json``): clock
+latency 322.4 ps, clock skew 53.9 ps, port skew 26.4 ps, static IR drop
+0.208% (1.456 mV). DRC passed on 45 of the die's 224 windows (the deck's
+draw). Mutant survivors are 8, 90 and 91, as before.
+
+Hold at sign-off is +0.085 ps, where the flow's own figure after the ECO
+was +2.8 ps: the block has no margin left for the 4 to 6 ps by which flat
+timing can read hold inside a block worse than the block alone. This is a
+known weakness.
+
+Own checks on lane-10: utilization 60.0% of the core (12,474 of
+20,788 um2, ``scripts/check_targets.tcl``), SLVT 14.8% (15,878 of 107,383
+cells), scan flush of 4 x 1,790 flops passes (``scripts/scan_flush.py``,
+513 bits a chain).

@@ -25,9 +25,11 @@ TOP_GATE_SINKS := 48
 
 # CLOCK TREE, ROUTING AND REPAIR
 # The lanes take M1 to M5 under them, so the hub-to-lane nets climb to M6
-# and M7 over the tiles, and those keep most of their tracks.
+# and M7 over the tiles. Those carry no pin access and keep all their
+# tracks: with 0.20 held back, top-8's trial global route overflowed by
+# 39,850 units on M6, and by 14,622 with none held back.
 TOP_HOLD_MARGIN := 10
-TOP_ROUTE_ADJUSTMENTS := M2 0.45 M3 0.35 M4-M7 0.20
+TOP_ROUTE_ADJUSTMENTS := M2 0.45 M3 0.35 M4-M5 0.20
 
 # ECO
 TOP_ECO_ROUNDS := 10
@@ -37,10 +39,12 @@ TOP_ECO_SETTINGS := TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_ECO_SETUP_MARGIN=$(TOP_
   TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 # ROUTING
-# Signals stay on M1 to M7; M8 and M9 carry only the grid.
+# Signals stay on M1 to M7; M8 and M9 carry only the grid. The detailed
+# router stops after this pass (counted from 0) with what is left.
 TOP_MIN_ROUTING_LAYER := M2
 TOP_MAX_ROUTING_LAYER := M7
 TOP_MIN_CLOCK_LAYER := M4
+TOP_DRT_END_ITERATION := 1
 
 TOP_SETTINGS := $(foreach name,PLACE_DENSITY GATE_SINKS HOLD_MARGIN ROUTE_ADJUSTMENTS MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLOCK_LAYER,TOP_$(name)='$(TOP_$(name))')
@@ -49,7 +53,7 @@ TOP_ENV := env PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) OUT_DIR=$(TOP_DIR) LANE_VIEWS=$(TOP_LANE_VIEWS) \
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_VIEWS)/rtu_lane_slow.lib \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) GATE_SINKS=$(TOP_GATE_SINKS) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
-  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) \
+  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
   BLOCK_OPEN=$(TOP_SCRIPTS)/open.tcl BLOCK_DIR=$(TOP_DIR) BLOCK_SDC=$(TOP_SDC) \
   PLACED_DB=$(TOP_DIR)/3_place.odb HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS='$(TOP_ROUTE_ADJUSTMENTS)' ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
@@ -79,11 +83,11 @@ $(TOP_DIR)/keys/place.key: $(TOP_DIR)/keys/pdn.key FORCE
 	  $(PROJECT_DIR)/flow/scan/scan.tcl,$(TOP_SETTINGS))
 TOP_ROUTE_COMMON := $(TOP_SDC) $(TOP_SCRIPTS)/open.tcl
 $(TOP_DIR)/keys/cts.key: $(TOP_DIR)/keys/place.key FORCE
-	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/cts.tcl,$(TOP_SETTINGS))
+	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_balance.tcl,$(TOP_SETTINGS))
 $(TOP_DIR)/keys/global_route.key: $(TOP_DIR)/keys/cts.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/global_route.tcl,$(TOP_SETTINGS))
 $(TOP_DIR)/keys/detail_route.key: $(TOP_DIR)/keys/global_route.key FORCE
-	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/detail_route.tcl,$(TOP_SETTINGS))
+	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl,$(TOP_SETTINGS) TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION))
 $(TOP_DIR)/keys/eco.key: $(TOP_DIR)/keys/detail_route.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
 $(TOP_DIR)/keys/final.key: $(TOP_DIR)/keys/eco.key FORCE
@@ -108,7 +112,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/keys/cts.key | $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/keys/global_route.key | $(TOP_DIR)/4_cts.odb
 	$(call top_stage,global_route,$(TOP_SCRIPTS)/global_route.tcl)
 $(TOP_DIR)/5_2_detail_route.odb: $(TOP_DIR)/keys/detail_route.key | $(TOP_DIR)/5_1_global_route.odb
-	$(call top_stage,detail_route,$(ROUTE_SCRIPTS)/detail_route.tcl)
+	$(call top_stage,detail_route,$(TOP_SCRIPTS)/detail_route.tcl)
 $(TOP_DIR)/5_3_eco.tcl: $(TOP_DIR)/keys/eco.key | $(TOP_DIR)/5_2_detail_route.odb
 	$(call top_stage,eco,$(ROUTE_SCRIPTS)/eco.tcl)
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/keys/final.key | $(TOP_DIR)/5_3_eco.tcl

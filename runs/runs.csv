@@ -42,3 +42,16 @@ top-8,2026-12-20,8cfbd6f,rtu_top,cts,-0.1386,-36.66,-0.1657,,,260640,,hub regist
 top-8,2026-12-20,8cfbd6f,rtu_top,global_route,,,,,,,,did not finish in over an hour: with overflow left the router dropped the clock nets' spacing rules one net at a time
 top-8,2026-12-20,4dcaaf5,rtu_top,global_route,,,,39850,,,,trial of three congestion rounds on the tree without spacing rules: 4.5 minutes; M6 36439; horizontal overflow along the channel between rows 0 and 1
 top-8,2026-12-20,4dcaaf5,rtu_top,global_route,,,,14622,,,,trial as above with M6 and M7 at full capacity: M6 13809; 4.9 minutes
+lane-10,2026-12-20,de3774b,rtu_lane,detail_place,-0.0476,-23.20,-0.0026,,,11584,,make lane from the committed flow (lane-9's netlist and tile); identical to lane-9
+lane-10,2026-12-20,de3774b,rtu_lane,cts,-0.0021,-0.0224,0.0094,,,12421,,identical to lane-9
+lane-10,2026-12-20,de3774b,rtu_lane,global_route,-0.0615,-46.74,0.0098,,,12474,,identical to lane-9
+lane-10,2026-12-20,de3774b,rtu_lane,detail_route,-0.0206,-1.998,,,0,12474,,10 threads alone in memory; 18638 1975 1234 25 4 4 0 violations; 5043 s; extracted parasitics
+lane-10,2026-12-20,de3774b,rtu_lane,eco,0.0050,0.0,0.0028,,0,12474,,threshold swap in eight rounds: 2799 cells to SLVT; 9 swaps undone for hold; no endpoint left within 5 ps
+top-9,2026-12-20,de3774b,rtu_top,place,0.0090,0.0,,,,260200,,lane-8 final views; M6 and M7 at full capacity in global routing; grid stacks with four cuts (pads unchanged)
+top-9,2026-12-20,de3774b,rtu_top,cts,-0.1349,-13.00,-0.2184,,,260629,,clock balance: 323 BUFx4 on 222 leaf nets to within 20 ps of the median at SS; hold not repaired
+top-9,2026-12-20,de3774b,rtu_top,global_route,,,,8767,,,,three-round trial of the stock router: M6 8246; the stock router with 50 rounds stopped after 80 minutes; CUGR 9031 in 1.5 minutes
+top-10,2026-12-20,de3774b,rtu_top,cts,-0.1349,-13.00,-0.2184,,,260629,,as top-9 with M8 straps of 0.4 um; three-round trial of the stock router 10685 (M6 resource unchanged)
+top-10,2026-12-20,de3774b,rtu_top,global_route,,,,9455,,,,CUGR in 3.5 minutes
+top-10,2026-12-20,de3774b,rtu_top,detail_route,,,,,,,,stopped in pin access: no access point for scan_out[0] of six lanes placed half an M3 pitch off the tracks
+top-11,2026-12-20,de3774b,rtu_top,place,-0.0545,-0.139,,,,260184,,lanes placed on their pins' tracks by place_macro (0.018 um east)
+top-11,2026-12-20,de3774b,rtu_top,cts,-0.1462,-3.689,-0.1351,,,260594,,clock balance: 113 BUFx4 on 105 leaf nets; hold not repaired

@@ -11,6 +11,13 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# BALANCE
+# Leaf nets more than 20 ps before the median arrival get buffers at their
+# driver (flow/top/clock_balance.tcl). With M5's resistance, top-8's tree
+# clocked the lanes' registers 100 to 170 ps before the hub's median.
+source $::env(PROJECT_DIR)/flow/top/clock_balance.tcl
+balance_clock_leaves clk $::env(LANE_LIB) 0.5 20 25 BUFx4_ASAP7_75t_L 4 6
 estimate_parasitics -placement
 detailed_placement
 

@@ -209,11 +209,14 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # LANE PLACEMENT
 # Rows 1 and 3 are mirrored about x so that their north-edge pins turn south
 # and face the pins of rows 0 and 2 across the channel they share.
+# place_macro moves each lane onto the routing tracks of its pins: placed
+# off them (top-10), the detailed router found no access point for the
+# M3 pin scan_out[0] of six lanes (DRT-0073).
 foreach inst $lanes slot $slots {
   lassign $slot column row
   set orientation [expr {$row % 2 ? "MX" : "R0"}]
-  $inst setOrient $orientation
-  $inst setLocation [lindex $column_x $column] [lindex $row_y $row]
+  place_macro -macro_name [$inst getName] -orientation $orientation \
+    -location [list [um [lindex $column_x $column]] [um [lindex $row_y $row]]]
   $inst setPlacementStatus FIRM
 }
 

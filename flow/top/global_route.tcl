@@ -7,20 +7,16 @@ open_block $::env(BLOCK_DIR)/4_cts.odb built
 foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-# A few gcells at the lane's pin edge can stay one track over after the
-# repair's reroutes. The detailed router clears such overflow, so the stage
-# reports it rather than stopping.
+# The stock router (FastRoute) did not finish 50 congestion rounds on the top
+# in over 80 minutes (top-9), and a three-round trial left 8,767 units of
+# overflow, nearly all on M6 beside the channel between rows 0 and 1 east of
+# the hub. The CUGR router finished the same route in 1.5 minutes with
+# 9,031, and the detailed router takes the overflow from there. Its route
+# was not tried with incremental repair, so this stage repairs neither
+# design rules nor hold: the tree stage has repaired design rules, and hold
+# is open (flow/top/cts.tcl).
 set reports $::env(BLOCK_DIR)/reports
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -allow_congestion
-
-# REPAIR
-# Design rules only: hold repair at the top did not finish a round after the
-# clock tree (flow/top/cts.tcl).
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -allow_congestion
+global_route -use_cugr -allow_congestion -verbose
 
 check_placement -verbose
 

@@ -17,11 +17,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 and M7 carry the trunks over the lanes, so the grid skips them: the M5
 # straps of the hub and channels stack straight up to M8. The core is the L,
 # so every strap ends at the notch.
+#
+# Each M5-to-M8 via stack carries M6 and M7 pads as tall as the M8 strap, at
+# every M5 strap, so an M6 track under an M8 strap is blocked every 5.4 um.
+# With 1.6 um straps that took 30% of M6's tracks over the whole die, and
+# top-9's global route still overflowed on M6 over the lanes beside the
+# channel. The M8 straps only join the M9 straps to the M5 straps beneath,
+# a path of a few microns, so they are 0.4 um wide, which blocks 8%.
+set m8_width 0.4
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

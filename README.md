@@ -19,66 +19,64 @@ The picture is the top of run top-8 after its clock tree (`flow/top/picture.tcl`
 The design is **not signed off**. RTL, testbench and constraints are complete,
 and the RTL is frozen at commit cfdaf3b with the outline (`doc/plan.rst`,
 RTL freeze, which lists the three later changes and their reasons). The lane
-is routed to GDS with its abstract and timing views (run lane-8), and
-`signoff run` has judged it (run record "Lane sign-off", figures in
-`runs/signoff.csv`). The top is placed and has a clock tree (run top-8), but
-its global route did not finish, so it has no routed database, no GDS and no
-sign-off run. Figures name their run in `runs/runs.csv`, and the figures
-below come from commit 8cfbd6f unless the run says otherwise.
+is built by the committed flow to GDS with its abstract and timing views (run
+lane-10), and `signoff run` reads it as OPEN: 25 checks pass, and its size
+is open (`runs/lane_signoff.rst`, fourth run; figures in `runs/signoff.csv`).
+The top has a clock tree and a global route (run top-11); its detailed route
+was running when these figures were written, so it has no GDS and no
+sign-off run yet (`runs/top_route.rst`). Figures name their run in
+`runs/runs.csv`; the lane's figures below come from commit de3774b's flow
+(lane-10), the others from the run named.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
-| first-candidate latency | at most 64 cycles | 58 | testbench `latency`, sign-off of lane-8 |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,414, top own 31,884 | synthesis of lane-8 and of the top at 10c84d5; lane size open |
-| lane setup slack at placement | within 5% of the period (-53 ps) | -18.8 ps | lane-8, ideal clocks, SS |
-| top setup slack at placement | within 5% of the period (-53 ps) | -46.5 ps | top-8, ideal clocks, SS |
-| top slack after the tree | met at SS and FF | setup -138.6 ps, hold -165.7 ps (not repaired) | top-8, placement parasitics |
-| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | -14.0 ps on 13 of 14,369 endpoints (TNS 91 ps) | sign-off of lane-8, open |
-| lane hold slack, routed | met at SS and FF | +3.6 ps at FF | sign-off of lane-8 |
-| lane utilization | 58% | 60.2% of the core after routing (12,520 of 20,788 um2) | lane-8, `scripts/check_targets.tcl` |
+| first-candidate latency | at most 64 cycles | 58 | testbench `latency`, sign-off of lane-10 |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 31,884 | synthesis of lane-10 and of the top at 10c84d5; lane size open |
+| lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
+| top setup slack at placement | within 5% of the period (-53 ps) | -54.5 ps (top-9: +9.0 ps) | top-11, ideal clocks, SS |
+| top slack after the tree | met at SS and FF | setup -146.2 ps, hold -135.1 ps (not repaired) | top-11, placement parasitics |
+| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 |
+| lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 |
+| lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10, `scripts/check_targets.tcl` |
 | outline | 1.3:1 L, north-east quarter free | 867.672 x 667.440 um, 1.3000 | top-6, `make check-outline` |
 | channels | at most 12 um | 8.046 and 8.640 um | top-6, `make check-outline` |
-| SLVT share | at most 35% of cells | lane 14.5% (15,609 of 107,999) | lane-8 after the ECO, `scripts/check_targets.tcl` |
-| clock skew | at most 100 ps across the hierarchy | lane alone 66.6 ps (latency 321 ps); across the hierarchy not measured on routed data | sign-off of lane-8 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.19% (lane-7); lane-8 stopped on a name; top not run | sign-off of lane-7 and lane-8 |
-| lane power | (none) | 27.1 mW at TT on the workload (lane-7); lane-8 stopped on a name | sign-off of lane-7 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes | lane-8, `scripts/scan_flush.py` |
+| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383) | lane-10 after the ECO, `scripts/check_targets.tcl` |
+| clock skew | at most 100 ps across the hierarchy | lane alone 53.9 ps (latency 322 ps); across the hierarchy not measured on routed data | sign-off of lane-10 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top not run | sign-off of lane-10 |
+| lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes | lane-10, `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top's global route. The first ran for over an hour without
-  finishing: with overflow left, the router took the double-spacing rule off
-  one clock net at a time and routed again. With the tree built without
-  those rules, a three-round trial finished in 4.5 minutes with 39,850 units
-  of overflow, nearly all on M6 in one band along the channel between rows 0
-  and 1, where ten lanes have their pins and their buses share the only
-  east-west layer over the tiles (run record "Top clock tree and routing").
-  With M6 and M7 at full capacity the same trial left 14,622.
-  Detailed routing, GDS, the top's sign-off, flat timing on routed data, the
-  top's scan flush and its power and IR figures wait for a route.
-- The top's hold. After the tree 6,724 endpoints fail hold, mostly scan
-  inputs, by up to 165.7 ps, and hold repair had not finished a round after
-  35 minutes, so the top's stages do not repair hold yet. Setup is -138.6 ps
-  after a worst-path repair. The hub's insertion delay is 1.1 ns, since the
-  tree pads it to the lanes' pins (0.66 to 0.70 ns) plus the lane's own tree.
-- The lane's sign-off (lane-8) fails setup by 14.0 ps on 13 endpoints of the
-  binary32 subtract, after an ECO that kept 23 cells in LVT for hold. Its
-  parasitics, power and IR checks stopped on the chains' output buffers,
-  whose names held brackets; the stitch now names them without. Its RTL
-  comparison fails because synthesis named packed array rows; synthesis now
-  maps memories word by word, which passes the check on the synthesized
-  netlist (run record "Lane sign-off", RTL comparison). Both fixes need a
-  lane build, and the lane of run lane-9, which has them, was routed only
-  globally. Each miss stands in `signoff/pending`.
+- The top's routing. The stock global router did not finish 50 rounds in
+  80 minutes, and a three-round trial left 8,767 units of overflow, nearly
+  all on M6 along the channel between rows 0 and 1 east of the hub, where
+  the buffered buses to the east arm run. The top's global route now uses
+  CUGR (1.5 to 3.5 minutes, about 9,000 units of overflow), and the detailed
+  router stops after two passes (`TOP_DRT_END_ITERATION`) with the
+  violations that are left, so that later stages and sign-off get a
+  database. Narrower M8 straps did not change the router's M6 resource.
+  Lanes are now placed on their pins' tracks (`place_macro`); placed half a
+  pitch off, six lanes' `scan_out[0]` had no access point (run record
+  "Top routing").
+- The top's hold. The tree pads the free-running registers with buffer
+  chains and reaches the gated ones over long wires; balancing the leaf
+  nets at SS (`flow/top/clock_balance.tcl`) cut setup TNS but not hold at
+  FF, where the chains' cell delay halves and the wires' does not. Hold
+  repair did not finish, so the top's stages do not repair hold: -135.1 ps
+  after top-11's tree. The hub's insertion delay is about 1.05 ns, since
+  the tree pads it to the lanes' pins plus the lane's own tree (303 ps).
+- The top's GDS, sign-off in both modes, flat timing on routed data, the
+  top's scan flush, its power and IR figures, and `make check-outline` and
+  `check-targets-top` on the routed top wait for the routed database.
+- The lane's hold at sign-off is +0.085 ps, which leaves no margin for the
+  4 to 6 ps by which flat timing can read hold inside a block worse.
 - The lane is 95,640 cells against the specification's limit of 81,000
   (1.5 times 54,000), listed in `signoff/pending`. The F19 datapath needs
   them (`doc/plan.rst`, Size and lane count).
-- `make lane` from a clean checkout builds lane-9's netlist (memories mapped
-  word by word, 99,358 cells) in the tile fixed at RTL freeze; the lane
-  signed off here (lane-8) is the earlier netlist in the same tile.
 - With 12 lanes four of the outline's 16 lane slots are empty.
 - Mutants that survive the draw: top 16 (a ray-intake condition) and 23 (the
   first stage of the APB side's copy of the compute reset), lane 8, 90 and
@@ -97,8 +95,9 @@ What is open:
   in the model), as `doc/plan.rst` says.
 - `rtl/rtu_f19_add.sv` and `rtl/rtu_f32_sub.sv` share a two-path adder at two
   widths, and the divider and square root share their recurrence step, and
-  `flow/top/global_route.tcl` repeats `flow/route/global_route.tcl` without
-  hold repair (`duplicates`); each pair could be one.
+  `flow/top/global_route.tcl` and `flow/top/detail_route.tcl` repeat the
+  lane's stages with another router and a bounded pass count (`duplicates`);
+  each pair could be one.
 - `make signoff` and `make own-checks` have not run end to end.
 - At the top, legalization and the clock tree go through two wrappers in
   `flow/top/open.tcl` (a 300 um legalization window, and macro clusters of

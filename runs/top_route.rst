@@ -110,3 +110,59 @@ and 724.410 um, half an M3 pitch off the M3 tracks, while the lanes at
 the tracks as well and are not named in the log. The floorplan now places each lane
 with ``place_macro``, which moved every lane 0.018 um east onto the tracks
 of M3 and M5 (top-11).
+
+Top-11's global route (CUGR) left 8,960 units of overflow on 4,341 nets.
+Its detailed route, bounded to two passes, took 3,165 s on 12 threads
+(peak about 10 GB) and left 1,899 violations::
+
+    [INFO DRT-0199]   Number of violations = 14540.
+    [INFO DRT-0199]   Number of violations = 1899.
+
+    705 Metal Spacing, 513 Lef58EolKeepOut, 223 Lef58CutSpacingTable,
+    189 Short, 162 Recheck, 106 Lef58SpacingEndOfLine, 1 Cut Short
+    by layer: M6 630, M4 344, M2 303, M3 268, M5 99, V4 84, V3 71, V6 46
+
+1,090 of them lie between y = 150 and 200 um, along the channel between
+rows 0 and 1, and 418 between y = 300 and 350 um, along row 1's north
+edge. The pass count fell by a factor of 7.7 in the second pass, so more
+passes are the next step once the overflow is down.
+
+The ECO stage's extraction of the routed top read setup -1,721.0 ps (TNS
+-790 ns) before its threshold swaps and -1,640.8 ps after them (3,205 cells
+to SLVT, 186 kept in LVT for hold); hold -150.9 ps. The worst paths are the
+broadcast to the far lanes of the east arm, whose buffered wires have
+single segments of 460 to 650 ps at slews of 1.4 to 2.0 ns::
+
+    1242.3  place31645/Y (BUFx6f)      87.4 fF
+    1813.2  place31644/A (BUFx5)       slew 1717.5  wire 571.0
+    2631.7  place31642/A (BUFx3)       slew 1394.8  wire 462.8
+    3500.7  g_lane[10].u_lane/bcast_shear[41]   slew 1976.3  wire 653.8
+    slack -1640.5 ps
+
+At about 0.17 fF/um, 87 to 117 fF is 500 to 700 um of wire, and the slews
+need several kilo-ohms, which only the thin layers give over that length:
+with M6 full beside the channel, the routes of these nets went long and
+low. The same slews (up to 2.2 ns on the shell port's load registers) were
+in the global route stage's estimate, so the figure there was the route's,
+not an artifact. The placement and tree stages had -54.5 and -146.2 ps
+with wires estimated straight; the congestion along the channel is what
+costs the timing, and it is the next thing to fix (the buses' repeaters
+out of the channel, the east arm's buses spread over the lanes' M6, or
+the pins of row 1 on its far edge).
+
+Own checks on the routed top-11
+-------------------------------
+
+``scripts/check_targets.tcl`` passes: SLVT 18.9% of the top's own cells
+(7,883 of 41,813) and 14.9% of the whole block with the 12 lanes (198,419
+of 1,330,409). ``scripts/check_outline.tcl`` fails its tiles item, which
+passed on top-6: ``place_macro`` moved every lane 0.018 um east, which is
+off the 0.054 um site grid, and brought lanes 0 and 1 to 3.996 um from the
+notch, where the plan keeps 4 um::
+
+    FAIL tiles
+      g_lane[0].u_lane is within 4.0 um of the notch
+      g_lane[2].u_lane at (8.064, 173.610) is off the site and row grid
+
+The floorplan has to put the lanes on a grid that the sites and the M3 and
+M5 tracks share (0.432 um) and keep the notch gap; that is open.

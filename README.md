@@ -10,9 +10,9 @@ tiles (`rtu_lane`), each of which tests one shell against a broadcast ray every
 five cycles in a 19-bit floating-point format. The target is ASAP7 at
 937.5 MHz in an L-shaped outline.
 
-![Top of run top-8 after its clock tree: 12 lanes, hub in column 2 above the candidate pins, L1 notch to the north-east](runs/top_floorplan.png)
+![Top of run top-11 after two passes of detailed routing: 12 lanes, hub in column 2 above the candidate pins, L1 notch to the north-east, M6 (blue) crowded along the channel between rows 0 and 1](runs/top_floorplan.png)
 
-The picture is the top of run top-8 after its clock tree (`flow/top/picture.tcl`, halved).
+The picture is the routed top of run top-11 (`flow/top/picture.tcl` on `6_final.odb`, halved): M6 (blue) runs east to west and M7 (pink) north to south over the lanes; the band along the channel between rows 0 and 1 is where the global route overflowed and the detailed route left most of its violations.
 
 ## Status
 
@@ -22,9 +22,10 @@ RTL freeze, which lists the three later changes and their reasons). The lane
 is built by the committed flow to GDS with its abstract and timing views (run
 lane-10), and `signoff run` reads it as OPEN: 25 checks pass, and its size
 is open (`runs/lane_signoff.rst`, fourth run; figures in `runs/signoff.csv`).
-The top has a clock tree and a global route (run top-11); its detailed route
-was running when these figures were written, so it has no GDS and no
-sign-off run yet (`runs/top_route.rst`). Figures name their run in
+The top is routed with violations left (run top-11: two passes of the
+detailed router, 1,899 violations, setup -1,640.8 ps after extraction) and
+streamed to GDS with its views, placed and clocked on lane-8's views, which
+have the same abstract as lane-10's (`runs/top_route.rst`). Figures name their run in
 `runs/runs.csv`; the lane's figures below come from commit de3774b's flow
 (lane-10), the others from the run named.
 
@@ -40,9 +41,9 @@ sign-off run yet (`runs/top_route.rst`). Figures name their run in
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 |
 | lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 |
 | lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10, `scripts/check_targets.tcl` |
-| outline | 1.3:1 L, north-east quarter free | 867.672 x 667.440 um, 1.3000 | top-6, `make check-outline` |
+| outline | 1.3:1 L, north-east quarter free | 867.672 x 667.440 um, 1.3000; tiles item fails on top-11 (lanes off the site grid, 3.996 um from the notch) | top-6 and top-11, `scripts/check_outline.tcl` |
 | channels | at most 12 um | 8.046 and 8.640 um | top-6, `make check-outline` |
-| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383) | lane-10 after the ECO, `scripts/check_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 18.9%; block 14.9% | lane-10 and top-11 after the ECO, `scripts/check_targets.tcl` |
 | clock skew | at most 100 ps across the hierarchy | lane alone 53.9 ps (latency 322 ps); across the hierarchy not measured on routed data | sign-off of lane-10 |
 | static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top not run | sign-off of lane-10 |
 | lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 |
@@ -51,17 +52,19 @@ sign-off run yet (`runs/top_route.rst`). Figures name their run in
 
 What is open:
 
-- The top's routing. The stock global router did not finish 50 rounds in
-  80 minutes, and a three-round trial left 8,767 units of overflow, nearly
-  all on M6 along the channel between rows 0 and 1 east of the hub, where
-  the buffered buses to the east arm run. The top's global route now uses
-  CUGR (1.5 to 3.5 minutes, about 9,000 units of overflow), and the detailed
-  router stops after two passes (`TOP_DRT_END_ITERATION`) with the
-  violations that are left, so that later stages and sign-off get a
-  database. Narrower M8 straps did not change the router's M6 resource.
-  Lanes are now placed on their pins' tracks (`place_macro`); placed half a
-  pitch off, six lanes' `scan_out[0]` had no access point (run record
-  "Top routing").
+- The top's routing and timing. The stock global router did not finish 50
+  rounds in 80 minutes, and a three-round trial left 8,767 units of
+  overflow, nearly all on M6 along the channel between rows 0 and 1 east of
+  the hub, where the buffered buses to the east arm run. The top's global
+  route now uses CUGR (about 9,000 units of overflow), and the detailed
+  router stops after two passes (`TOP_DRT_END_ITERATION`): 14,540 and then
+  1,899 violations, most along that channel. There the routes of the
+  broadcast to the east arm went long on thin layers, with wire segments of
+  460 to 650 ps at slews up to 2 ns, and the routed top misses setup by
+  1,640.8 ps (TNS -667 ns). Narrower M8 straps did not change the router's
+  M6 resource. Lanes are now placed on their pins' tracks (`place_macro`);
+  half a pitch off, six lanes' `scan_out[0]` had no access point (run
+  record "Top routing").
 - The top's hold. The tree pads the free-running registers with buffer
   chains and reaches the gated ones over long wires; balancing the leaf
   nets at SS (`flow/top/clock_balance.tcl`) cut setup TNS but not hold at
@@ -69,9 +72,12 @@ What is open:
   repair did not finish, so the top's stages do not repair hold: -135.1 ps
   after top-11's tree. The hub's insertion delay is about 1.05 ns, since
   the tree pads it to the lanes' pins plus the lane's own tree (303 ps).
-- The top's GDS, sign-off in both modes, flat timing on routed data, the
-  top's scan flush, its power and IR figures, and `make check-outline` and
-  `check-targets-top` on the routed top wait for the routed database.
+- The outline check fails on the routed top: `place_macro` put the lanes
+  0.018 um east, off the site grid, and lanes 0 and 1 at 3.996 um from the
+  notch (4 um planned). The lanes need a grid that sites and the M3 and M5
+  tracks share. The SLVT check passes (top 18.9%, block 14.9%).
+- Flat timing on routed data and the top's scan flush have not run. The
+  top's views were written from lane-8's views.
 - The lane's hold at sign-off is +0.085 ps, which leaves no margin for the
   4 to 6 ps by which flat timing can read hold inside a block worse.
 - The lane is 95,640 cells against the specification's limit of 81,000

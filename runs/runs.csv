@@ -55,3 +55,7 @@ top-10,2026-12-20,de3774b,rtu_top,global_route,,,,9455,,,,CUGR in 3.5 minutes
 top-10,2026-12-20,de3774b,rtu_top,detail_route,,,,,,,,stopped in pin access: no access point for scan_out[0] of six lanes placed half an M3 pitch off the tracks
 top-11,2026-12-20,de3774b,rtu_top,place,-0.0545,-0.139,,,,260184,,lanes placed on their pins' tracks by place_macro (0.018 um east)
 top-11,2026-12-20,de3774b,rtu_top,cts,-0.1462,-3.689,-0.1351,,,260594,,clock balance: 113 BUFx4 on 105 leaf nets; hold not repaired
+top-11,2026-12-20,6063d65,rtu_top,global_route,,,,8960,,,,CUGR: 4341 nets with overflow; 185 s
+top-11,2026-12-20,6063d65,rtu_top,detail_route,,,,,1899,,,two passes (14540 then 1899 violations); 3165 s on 12 threads; most along the channel between rows 0 and 1
+top-11,2026-12-20,6063d65,rtu_top,eco,-1.6408,-666.8,-0.1509,,1899,,,extracted: -1.7210 before; 3205 cells to SLVT and 186 kept for hold; east-arm broadcast routed long on thin layers (slews to 2 ns)
+top-11,2026-12-20,6063d65,rtu_top,final,-1.6408,-666.8,-0.1509,,1899,260594,,GDS and views written (views from lane-8's views); outline check fails its tiles item; SLVT top 18.9% block 14.9%

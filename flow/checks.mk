@@ -38,7 +38,9 @@ check-targets-selftest: $(TARGETS_LANE_DB) $(TARGETS_TOP_DB)
 SCAN_DIR := $(BUILD_DIR)/scan_flush
 SCAN_LANE_DB ?= $(LANE_DIR)/6_final.odb
 SCAN_TOP_DB ?= $(TOP_DIR)/6_final.odb
-SCAN_TOP_EXEMPT := *_sync.first_stage* *_sync.q*
+# The reset synchronizers' outputs have an asynchronous clear, so they have no
+# scan twin and stay plain in the scan swap.
+SCAN_TOP_EXEMPT := *_sync.first_stage* *_sync.q* *_sync.rst_sync_n*
 
 scan_flush = cd $(PROJECT_DIR) && mkdir -p $(SCAN_DIR) && $(PYTHON) -u scripts/scan_flush.py --openroad $(OPENROAD) --scan-enable scan_en \
   --scan-in scan_in --scan-out scan_out

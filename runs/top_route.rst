@@ -166,3 +166,17 @@ notch, where the plan keeps 4 um::
 
 The floorplan has to put the lanes on a grid that the sites and the M3 and
 M5 tracks share (0.432 um) and keep the notch gap; that is open.
+
+The top's scan flush (``scripts/scan_flush.py`` on top-11's
+``6_final.odb``, the lane's traced chains as segments) first stopped on
+three unstitched flops, the second stages of the reset synchronizers
+(``u_reset_sync``, ``u_apb.u_compute_sync``, ``u_apb.u_preset_sync``),
+which have an asynchronous clear and so no scan twin. They are now in the
+check's exemption list beside the other synchronizer stages
+(``flow/checks.mk``), and the flush passes::
+
+    sequential cells 7699, scan flops 7689, on chains 7689, exempt 10, unstitched 0
+    flush scan_in[0] -> scan_out[0]: 513 bits checked, 0 mismatches, pass   (12 lane segments)
+    flush scan_in[4] -> scan_out[4]: 14363 bits checked, 0 mismatches, pass (7,630 hub flops)
+    flush scan_in[5] -> scan_out[5]: 21934 bits checked, 0 mismatches, pass (59 pclk flops)
+    PASS scan flush of rtu_top

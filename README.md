@@ -47,7 +47,7 @@ have the same abstract as lane-10's (`runs/top_route.rst`). Figures name their r
 | clock skew | at most 100 ps across the hierarchy | lane alone 53.9 ps (latency 322 ps); across the hierarchy not measured on routed data | sign-off of lane-10 |
 | static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top not run | sign-off of lane-10 |
 | lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes | lane-10, `scripts/scan_flush.py` |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes, hub chains of 7,630 and 59 flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10 and top-11, `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
@@ -76,8 +76,12 @@ What is open:
   0.018 um east, off the site grid, and lanes 0 and 1 at 3.996 um from the
   notch (4 um planned). The lanes need a grid that sites and the M3 and M5
   tracks share. The SLVT check passes (top 18.9%, block 14.9%).
-- Flat timing on routed data and the top's scan flush have not run. The
-  top's views were written from lane-8's views.
+- Flat timing on routed data has not run. The top's views were written from
+  lane-8's views.
+- The top's RTL comparison (`signoff run --only`, top-11) fails: 35 of 7,848
+  registers differ, because synthesis turned the APB slave's 3-bit
+  `ctrl_sel` into 7 registers, one for each of its values, and the check
+  pairs registers by name. Its log does not name the pass that did it.
 - The lane's hold at sign-off is +0.085 ps, which leaves no margin for the
   4 to 6 ps by which flat timing can read hold inside a block worse.
 - The lane is 95,640 cells against the specification's limit of 81,000
@@ -100,10 +104,11 @@ What is open:
 - The one-ulp widening does not cover the F19 rounding error (up to 2.9 ulps
   in the model), as `doc/plan.rst` says.
 - `rtl/rtu_f19_add.sv` and `rtl/rtu_f32_sub.sv` share a two-path adder at two
-  widths, and the divider and square root share their recurrence step, and
-  `flow/top/global_route.tcl` and `flow/top/detail_route.tcl` repeat the
-  lane's stages with another router and a bounded pass count (`duplicates`);
-  each pair could be one.
+  widths, the divider and square root share their recurrence step, and
+  `flow/lane/views.tcl` and `flow/top/views.tcl` share their constraint
+  filter (`duplicates`); each pair could be one. `flow/top/global_route.tcl`
+  and `flow/top/detail_route.tcl` repeat the shape of the shared stages with
+  another router and a bounded pass count.
 - `make signoff` and `make own-checks` have not run end to end.
 - At the top, legalization and the clock tree go through two wrappers in
   `flow/top/open.tcl` (a 300 um legalization window, and macro clusters of

@@ -180,3 +180,28 @@ check's exemption list beside the other synchronizer stages
     flush scan_in[4] -> scan_out[4]: 14363 bits checked, 0 mismatches, pass (7,630 hub flops)
     flush scan_in[5] -> scan_out[5]: 21934 bits checked, 0 mismatches, pass (59 pclk flops)
     PASS scan flush of rtu_top
+
+Top sign-off (partial)
+----------------------
+
+``signoff run signoff/rtu_top.toml -j 12 --out build/signoff_top --only
+lock,design,size,structure,placement,crossings,grid,lvs,electrical,parasitics,slack,corners,exceptions,constrained,clocks,sdc,routing,power,ir,equiv,rtl,levels``
+on top-11 (lane-10's views for the lanes) was still running when this
+record was written. What it had printed::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed       (cells inside rtu_lane are not counted)
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed       (compared only with scan_en = 0)
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 35 of 7848 registers' next states differ from the RTL:
+            u_apb.ctrl_sel[0], u_apb.ctrl_sel[1], u_apb.ctrl_sel[2], u_ctrl_regs.ctrl_rdata[0], ...
+            note: 4 registers of the final netlist have no partner: u_apb.ctrl_sel[3] ... [6]
+
+The synthesized netlist already has ``u_apb.ctrl_sel[0]`` to ``[6]``
+against the RTL's three bits, so synthesis re-encoded the register, one
+flop for each of its seven values; the synthesis log does not name the pass.
+The miss stands in ``signoff/pending``. Bench, coverage, mutants, gate-level
+simulation and DRC were left out of this run for time; with the routing
+violations above, routing and DRC would fail.

@@ -76,6 +76,11 @@ What is open:
   0.018 um east, off the site grid, and lanes 0 and 1 at 3.996 um from the
   notch (4 um planned). The lanes need a grid that sites and the M3 and M5
   tracks share. The SLVT check passes (top 18.9%, block 14.9%).
+- The top's sign-off has run only in part: a `--only` run of the layout
+  and timing checks on top-11 had judged lock, design, size, structure and
+  equiv (pass) and rtl (fail, below) when these figures were written, and
+  bench, coverage, mutants, gate-level simulation and DRC were left out of
+  it (run record "Top routing", section Top sign-off).
 - Flat timing on routed data has not run. The top's views were written from
   lane-8's views.
 - The top's RTL comparison (`signoff run --only`, top-11) fails: 35 of 7,848

@@ -198,6 +198,8 @@ record was written. What it had printed::
             fail registers: 35 of 7848 registers' next states differ from the RTL:
             u_apb.ctrl_sel[0], u_apb.ctrl_sel[1], u_apb.ctrl_sel[2], u_ctrl_regs.ctrl_rdata[0], ...
             note: 4 registers of the final netlist have no partner: u_apb.ctrl_sel[3] ... [6]
+    PASS  grid         7 of 7 items passed
+    PASS  placement    4 of 4 items passed
 
 The synthesized netlist already has ``u_apb.ctrl_sel[0]`` to ``[6]``
 against the RTL's three bits, so synthesis re-encoded the register, one

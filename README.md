@@ -77,8 +77,8 @@ What is open:
   notch (4 um planned). The lanes need a grid that sites and the M3 and M5
   tracks share. The SLVT check passes (top 18.9%, block 14.9%).
 - The top's sign-off has run only in part: a `--only` run of the layout
-  and timing checks on top-11 had judged lock, design, size, structure and
-  equiv (pass) and rtl (fail, below) when these figures were written, and
+  and timing checks on top-11 had judged lock, design, size, structure,
+  equiv, grid and placement (pass) and rtl (fail, below) when these figures were written, and
   bench, coverage, mutants, gate-level simulation and DRC were left out of
   it (run record "Top routing", section Top sign-off).
 - Flat timing on routed data has not run. The top's views were written from

@@ -102,9 +102,29 @@ source $::env(PROJECT_DIR)/flow/top/clock_balance.tcl
 global_route -start_incremental
 balance_clock_leaves clk $::env(LANE_LIB) 0.5 20 25 BUFx4_ASAP7_75t_L 4 6 estimate_on_routes
 
+# SLEW AND CAPACITANCE
+# Placement sized its repair buffers on estimated wires, and no later stage
+# repaired them: on top-12's routes sign-off found 303 pins over the 320 ps
+# slew limit at SS and 36 over the capacitance limit, all on placement's and
+# the tree stage's buffers. They are repaired here on the global routes, with
+# margins for the extraction's longer wires and vias. After the balance,
+# which ends with a global_connect, the resizer refused to start (EST-0104:
+# nets edited since the last estimate) with the router in incremental mode,
+# and again after the mode was closed and the routes estimated. The
+# estimator keeps its list of edited nets across an estimate on global
+# routes, so the estimate on placement comes first.
+global_route -end_incremental
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+estimate_on_routes
+
 # HOLD
-# Inputs within 5 ps of hold at FF get chains of hold buffers, as far as
-# their setup slack less 20 ps allows (flow/top/hold_fix.tcl). An HB4xp67
+# Paths within 5 ps of hold at FF get chains of hold buffers at a cell input
+# along them, as far as that input's setup slack less 20 ps allows
+# (flow/top/hold_fix.tcl). An HB4xp67
 # with a light load takes about 30 ps at FF and 2.7 times as long at SS.
 source $::env(PROJECT_DIR)/flow/top/hold_fix.tcl
 for {set round 1} {$round <= 3} {incr round} {

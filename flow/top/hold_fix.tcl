@@ -1,12 +1,12 @@
 # HOLD FIX
 # The resizer's hold repair on top-12's global route managed 180 rounds in
 # 7 minutes against 4,040 failing endpoints, so the short paths get chains
-# of hold buffers here, a whole chain at each failing input in one pass. An
-# input is delayed only as far as its setup slack at the slow corner allows,
-# taking a cell there as slow_factor times its delay at FF. The hold buffers
+# of hold buffers here, a whole chain for each short path in one pass. A
+# cell input is delayed only as far as its setup slack at the slow corner
+# allows, taking a cell there as slow_factor times its delay at FF. The hold buffers
 # are on the flow's dont-use list, which keeps them from the resizer.
 
-# Puts count delay cells in series in front of a register input.
+# Puts count delay cells in series in front of a cell input.
 proc hold_chain {iterm master count} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
@@ -26,36 +26,66 @@ proc hold_chain {iterm master count} {
   }
 }
 
-# Returns {inputs cells} added in this round.
+# Returns {inputs cells paths}: the cell inputs that took a chain, the cells
+# added and the paths found within the margin in this round.
+#
+# A chain delays every path into the pin where it stands. At a register's
+# input that pin is shared with the paths that bound its setup, such as a
+# multiplexer's select behind a late input, and top-15's first global route
+# left 789 register inputs short of hold with no setup slack to give. So
+# each short path takes its chain at the last cell input along it whose
+# setup slack allows the whole chain, and at the one with the most room
+# where none does.
 proc fix_hold_round {margin cell_delay slow_factor setup_reserve master max_chain} {
   set paths [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $margin]
   # The paths are read in full first: a setup query or an edit invalidates
   # them.
-  set ends {}
+  set short {}
   foreach path $paths {
-    lappend ends [get_property $path endpoint] [get_property $path slack]
+    # The first point is the launching register's clock pin or a port.
+    set pins {}
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins $pin
+      }
+    }
+    lappend short [get_property $path slack] [lreverse $pins]
   }
-  set fixes {}
-  foreach {pin slack} $ends {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
+  set fixes [dict create]
+  foreach {slack pins} $short {
+    set need [expr {$margin - $slack}]
+    set best NULL
+    set best_room -1e30
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set room [expr {([get_property $pin slack_max] - $setup_reserve) / $slow_factor}]
+      if {$room > $best_room} {
+        set best $iterm
+        set best_room $room
+      }
+      if {$room >= $need} {
+        break
+      }
+    }
+    if {$best eq "NULL"} {
       continue
     }
-    set need [expr {$margin - $slack}]
-    set room [expr {([get_property $pin slack_max] - $setup_reserve) / $slow_factor}]
-    set count [expr {min($max_chain, int(ceil(min($need, $room) / $cell_delay)))}]
-    if {$count > 0} {
-      lappend fixes $iterm $count
+    set count [expr {min($max_chain, int(ceil(min($need, $best_room) / $cell_delay)))}]
+    if {$count > 0 && (![dict exists $fixes $best] || [dict get $fixes $best] < $count)} {
+      dict set fixes $best $count
     }
   }
   set cells 0
-  foreach {iterm count} $fixes {
+  dict for {iterm count} $fixes {
     hold_chain $iterm [[ord::get_db] findMaster $master] $count
     incr cells $count
   }
-  set inputs [expr {[llength $fixes] / 2}]
-  return [list $inputs $cells [llength $paths]]
+  return [list [dict size $fixes] $cells [llength $paths]]
 }
 
 set ::hold_index 0

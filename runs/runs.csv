@@ -13,18 +13,18 @@ lane-4,2026-12-20,4dfccf8-dirty,rtu_lane,synth,,,,,,11056.3,100933,ABC area scri
 lane-4,2026-12-20,4dfccf8-dirty,rtu_lane,scan_stitch,,,,,,11425.7,,make ci-lane in 12 min; early sign-off PARTIAL with 5 passed; check_floorplan 15 passed
 lane-5,2026-12-20,4dfccf8-dirty,rtu_lane,synth,,,,,,10940.0,100086,ABC area script; 7160 flops 54 ICGs 3756 buffers
 lane-5,2026-12-20,4dfccf8-dirty,rtu_lane,detail_place,-0.0295,-7.026,0.0002,,,11676,101974,ideal clocks; hold at FF; 49% of core; 701 failing endpoints; no slew or cap violation
-top-4,2026-12-20,4dfccf8-dirty,rtu_top,place,-0.0845,-0.4202,,,,293540,,12 lanes in 16 slots of the 6 x 4 grid; lane abstract from lane-5 detailed placement; worst paths cand_data flops pulled toward the south pins, then broadcast to lane 11 (-55.8 ps)
-lane-6,2026-12-20,3fe388b,rtu_lane,detail_place,-0.0345,-12.6,,,,11713,92657,lane RTL with three more face stages; ABC speed script; ideal clocks; hold positive; remaining violators each hold one arithmetic unit, the binary32 subtract worst
+top-4,2026-12-20,4dfccf8-dirty,rtu_top,place,-0.0845,-0.4202,,,,293540,,"12 lanes in 16 slots of the 6 x 4 grid; lane abstract from lane-5 detailed placement; worst paths cand_data flops pulled toward the south pins, then broadcast to lane 11 (-55.8 ps)"
+lane-6,2026-12-20,3fe388b,rtu_lane,detail_place,-0.0345,-12.6,,,,11713,92657,"lane RTL with three more face stages; ABC speed script; ideal clocks; hold positive; remaining violators each hold one arithmetic unit, the binary32 subtract worst"
 lane-6,2026-12-20,3fe388b,rtu_lane,cts,-0.0592,-5.394,0.0097,,,12498,107335,stall to clock-gate enables -59.2 ps on 230 endpoints (gates clocked 160 ps before the registers' mean); registers -24.9 ps; 52% of core
 lane-7,2026-12-20,abf12fd-dirty,rtu_lane,synth,,,,,,10874.3,99414,ABC area script; 7160 flops 55 ICGs; Icarus-ready divider and square root
 lane-7,2026-12-20,abf12fd-dirty,rtu_lane,detail_place,-0.0188,-2.038,-0.0036,,,11634,,core sized with 5% growth (was 20%); stall input delay 0.45 ns; setup margin 10 ps in placement repair; ideal clocks; 56% of core
 lane-7,2026-12-20,abf12fd-dirty,rtu_lane,cts,-0.0028,-0.0158,0.0097,,,12442,,hold repaired at both corners with a 10 ps margin (3922 endpoints); 60% of core
-top-5,2026-12-20,034e91c,rtu_top,place,-0.0548,-0.4512,,,,260233,,hub in column 2 of rows 0 and 1; lane 135.2 x 156.1 um from lane-7's abstract and early views (placed, ideal clocks); outline 867.7 x 667.4 um; worst path the candidate register's lookup chain from the issue position
+top-5,2026-12-20,034e91c,rtu_top,place,-0.0548,-0.4512,,,,260233,,"hub in column 2 of rows 0 and 1; lane 135.2 x 156.1 um from lane-7's abstract and early views (placed, ideal clocks); outline 867.7 x 667.4 um; worst path the candidate register's lookup chain from the issue position"
 top-6,2026-12-20,e34f416,rtu_top,place,-0.0474,-0.6589,,,,260161,,issue head keys registered a cycle ahead; worst path now cand_ready (427 ps in) to the next-key register
 lane-7,2026-12-20,abf12fd,rtu_lane,global_route,-0.1016,-40.30,0.0054,0,,12520,,parasitics from the global routes; hold repaired with a 10 ps margin; no setup repair at this stage
 lane-7,2026-12-20,034e91c,rtu_lane,detail_route,-0.0805,-3.981,0.0022,,0,12520,,10 threads; 12637 then 1819 1336 58 8 7 7 0 violations; 6150 s; extracted parasitics (OpenRCX)
 lane-7,2026-12-20,c91da40,rtu_lane,eco,-0.0074,-0.0343,-0.0017,,0,12520,,threshold swap in six rounds: 2613 cells to SLVT; routing untouched
-top-7,2026-12-20,cfdaf3b,rtu_top,place,-0.0357,-0.1362,,,,260089,,issue unit with cand_ready selecting prepared next states; lane views from lane-7 after global route (tree built, placement parasitics)
+top-7,2026-12-20,cfdaf3b,rtu_top,place,-0.0357,-0.1362,,,,260089,,"issue unit with cand_ready selecting prepared next states; lane views from lane-7 after global route (tree built, placement parasitics)"
 lane-7,2026-12-20,10ef300,rtu_lane,signoff,-0.0074,-0.0343,-0.0011,,0,12445,99414,signoff run 2 with --record: routing lvs drc gatesim mutants power ir pass; slack electrical rtl fail; size open; 27.1 mW at TT on the workload
 lane-8,2026-12-20,4ae8b84,rtu_lane,synth,,,,,,10874.3,99414,same netlist as lane-7; flow with the chain-output buffers and the hold-aware ECO
 lane-8,2026-12-20,c921f6b,rtu_lane,detail_place,-0.0188,-2.038,-0.0036,,,11634,,identical to lane-7
@@ -36,7 +36,7 @@ lane-8,2026-12-20,8cfbd6f,rtu_lane,signoff,-0.0140,-0.0908,0.0036,,0,12444,99414
 lane-9,2026-12-20,10c84d5,rtu_lane,synth,,,,,,10869.6,99358,memories mapped word by word; core fixed at 134.136 x 154.980 um
 lane-9,2026-12-20,10c84d5,rtu_lane,detail_place,-0.0476,-23.20,-0.0026,,,,,ideal clocks
 lane-9,2026-12-20,10c84d5,rtu_lane,cts,-0.0021,-0.0224,0.0094,,,,,
-lane-9,2026-12-20,10c84d5,rtu_lane,global_route,-0.0615,-46.74,0.0098,,,,,detailed route killed twice (out of memory beside the sign-off run, then stopped for time)
+lane-9,2026-12-20,10c84d5,rtu_lane,global_route,-0.0615,-46.74,0.0098,,,,,"detailed route killed twice (out of memory beside the sign-off run, then stopped for time)"
 top-8,2026-12-20,10c84d5,rtu_top,place,-0.0465,-0.1118,,,,260227,,stall copied per lane; 118 clock-gate clones (at most 48 registers); counters on registered events; lane views from lane-8 after its tree
 top-8,2026-12-20,8cfbd6f,rtu_top,cts,-0.1386,-36.66,-0.1657,,,260640,,hub registers 1.03 to 1.22 ns and lane pins 0.66 to 0.70 ns; repair_design then worst-path setup repair (-221.7 ps before); hold not repaired (6724 endpoints)
 top-8,2026-12-20,8cfbd6f,rtu_top,global_route,,,,,,,,did not finish in over an hour: with overflow left the router dropped the clock nets' spacing rules one net at a time
@@ -69,3 +69,14 @@ top-13,2026-12-21,bbb4e89,rtu_top,global_route,-0.1494,-83.49,-0.0775,0,,,,top-1
 top-13,2026-12-21,bbb4e89,rtu_top,detail_route,,,,,0,,,11663 1505 722 51 38 34 34 8 0; 3243 s on 12 threads
 top-13,2026-12-21,bbb4e89,rtu_top,eco,-0.0659,-0.630,-0.0683,,0,,,extracted: -0.0796 (TNS -14.06 ns) before; 1518 cells to SLVT and 610 kept for hold
 top-13,2026-12-21,bbb4e89,rtu_top,final,-0.0659,-0.630,-0.0683,,0,261262,,no GDS or views written this session; no sign-off run
+top-13,2026-12-21,bbb4e89,rtu_top,signoff,,,,,,,,full run killed by the kernel at 43.8 GB while cutting DRC windows: pass lock design bench coverage size structure equiv gatesim mutants rtl crossings; --only runs: pass grid placement macros; routing killed at 41.2 GB and lvs at 31.6 GB
+top-14,2026-12-21,8230880,rtu_top,place,-0.0111,-0.022,,,,260273,,on lane-10's views (the flow's default); top-13's floorplan; top-13's netlist
+top-14,2026-12-21,8230880,rtu_top,cts,-0.1646,-27.18,-0.1505,,,,,worst: ray_valid to the clock gates of the ray intake's skid buffer
+top-14,2026-12-21,8230880,rtu_top,global_route,-0.2034,-71.84,-0.0574,0,,261244,,with 9f82bbc's design-rule repair (566 slew violations: 216 resized and 72 buffers) and 8230880's hold fix (5050 HB4xp67 at 3507 inputs); 578 s; detailed route stopped for top-15
+top-15,2026-12-21,9f82bbc,rtu_top,synth,,,,,,4750.8,34011,1006 registers behind ray_valid shell_valid cand_ready left ungated; 110 clock gates (120 before)
+top-15,2026-12-21,9f82bbc,rtu_top,place,-0.0658,-0.151,,,,260489,,ideal clocks; on lane-10's views
+top-15,2026-12-21,9f82bbc,rtu_top,cts,-0.0878,-27.17,-0.1680,,,,,worst: ray_valid to the skid buffer's multiplexers
+top-15,2026-12-21,9f82bbc,rtu_top,global_route,-0.0861,-37.96,-0.0075,0,,261484,,515 slew violations repaired (192 resized and 91 buffers); hold chains at a cell input along each short path: 5608 HB4xp67 at 4042 inputs in three rounds; 740 s (with chains at register inputs only: -0.0732 and hold -0.0883 with 789 paths left)
+top-15,2026-12-21,9f82bbc,rtu_top,detail_route,,,,,8,,,12009 1545 909 62 52 51 51 8 8 8 8 8 8; 3289 s on 12 threads; 8 markers of M6 spacing where shell_data[242] and [317] pass the notch obstruction
+top-15,2026-12-21,9f82bbc,rtu_top,eco,-0.0364,-1.537,-0.0242,,8,,,extracted: -0.0847 (TNS -14.39 ns) before; 1711 cells to SLVT and 226 kept for hold
+top-15,2026-12-21,9f82bbc,rtu_top,final,-0.0364,-1.537,-0.0242,,8,261484,,GDS and views written; outline check passes; SLVT top 12.7% block 14.7%

@@ -1,0 +1,188 @@
+Top on lane-10's views, with design-rule repair on the routes (top-14 and top-15)
+==================================================================================
+
+Top-12 and top-13 were placed, clocked and routed on lane-8's timing views
+(``TOP_LANE_VIEWS=build/lane8``), while sign-off times the top with the
+views of lane-10, the lane as built. This record finds what that cost,
+takes the top through the flow again on lane-10's views with a design-rule
+repair on the global routes, and gives the sign-off of top-13.
+
+Lane views
+----------
+
+Both lanes have the same abstract, but their input pins differ in load.
+A timing view's input pin carries the net inside the block up to its first
+cell. Over the 544 pins of the slow views (awk over the ``capacitance``
+lines of ``rtu_lane_slow.lib``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - mean pin capacitance
+     - pins over 10 fF
+     - largest
+   * - lane-8
+     - 5.04 fF
+     - 85
+     - 18.8 fF (``stall``)
+   * - lane-10
+     - 6.89 fF
+     - 124
+     - 22.6 fF (``load_data[99]``)
+
+In lane-10 the input buffer of ``load_data[4]`` (``input434``) stands at
+(0.756, 130.140) um, about 100 um from its pin at (78.201, 156.010) um, and
+the pin reads 19.6 fF; in lane-8 the pin's first cell stood 20 um from it
+and the pin read 2.6 fF. The lane's placement pulls its input buffers
+toward their loads.
+
+Top-12's sign-off found the top's worst slew, 688 ps at SS on
+``place31967/Y``, where the flow had seen none over the limit. A timing
+session on top-12's database with sign-off's SS SPEF and lane-10's views
+(``/tmp`` script, not kept) showed why: ``place31967`` is a BUFx2 that
+placement sized for four lane pins of 2.6 fF each (lane-8), and it drives
+four pins of 19.6 fF each (lane-10), 106 fF in all. The two SPEFs (the
+flow's ``6_final.spef`` and sign-off's ``SS.spef``) give this net the same
+27.8 fF of wire.
+
+The top's flow therefore reads the views of the lane that it places,
+``build/rtu_lane`` (the default of ``TOP_LANE_VIEWS``), from placement on.
+
+Design-rule repair on the routes
+--------------------------------
+
+No stage after the tree repaired slew or capacitance. The global-route
+stage now runs ``repair_design -slew_margin 25 -cap_margin 20`` on the
+global routes after the second clock balance, legalizes, and routes the
+changed nets before the hold chains (``flow/top/global_route.tcl``). The
+resizer rejects global-route parasitics while the router is in incremental
+mode (EST-0104, seen on the first try), so the repair runs between two
+incremental sessions.
+
+Top-14 through the global route
+-------------------------------
+
+Top-14 is top-13's flow (commit 8230880) with both changes, from placement
+on, reusing top-13's floorplan, scan swap and grid; its global-route script
+is commit 9f82bbc's but for the hold chains, which are 8230880's. At the global route
+the repair found 566 slew violations with its margins, resized 216 cells
+and added 72 buffers; the flow's own report then lists no pin over a limit
+(``reports/grt_drv.rpt``). With the heavier lane pins, setup on the global
+routes reads -203.4 ps (top-13: -149.4 ps) and hold -57.4 ps after 5,050
+hold buffers at 3,507 inputs (top-13: -77.5 ps). The worst setup paths are
+the ``ray_valid`` input into the clock gates of the ray intake's skid
+buffer (-203.4 ps) and ``u_issue.read_side`` into the candidate data
+(-179.4 ps).
+
+Clock gates behind the handshake inputs
+---------------------------------------
+
+The gate of the skid buffer's 272 registers (``_54848_`` and its clones)
+is clocked at 901 ps at SS, 210 ps before the hub registers' mean arrival
+that the port budgets count from, and its enable comes from ``ray_valid``
+427 ps after that mean, through the input buffer, an AND with
+``ray_ready`` and wires across the hub (497 ps in all), to meet the gate's
+63 ps setup time (top-14, ``reports/cts_setup.rpt``). The registers'
+own clocks arrive near the mean. The same holds for the shell loader's
+gate behind ``shell_valid`` (-148.8 ps on the global routes).
+
+The top's synthesis now leaves out of clock gating every register whose
+enable follows ``ray_valid``, ``shell_valid`` or ``cand_ready`` through
+logic alone (``flow/synth/top.tcl``, ``CLOCK_GATE_LATE_INPUTS`` in
+``flow/synth/rtu_top.mk``); those registers keep the enable as a
+multiplexer at D. Synthesis then gives 1,006 ungated registers (the ray
+intake's skid buffer and output, 272 each, the shell loader's 378 and 80
+of the candidate data), 110 clock gates instead of 120, and 34,011 cells
+of 4,750.8 um2 instead of 32,138 of 4,551.1 um2 (counted by a script over
+the two netlists, not kept). The wrapper gives the same netlist as the same
+selection written into the shared script, which the lane's synthesis
+also reads; the lane's netlist is unchanged (``cmp`` against lane-10's
+``1_synth.v``).
+
+Top-15
+------
+
+Top-15 is commit 9f82bbc's flow from the floorplan on: the top synthesized
+with the registers behind the handshake inputs ungated, on lane-10's
+views, with the design-rule repair on the global routes. Its first global
+route put the hold chains at register inputs as before: setup -73.2 ps,
+hold -88.3 ps, 789 paths left within the 5 ps margin with no setup slack
+at their register inputs. The worst were ``ray_data[i]`` into
+``u_ray_intake.skid_data[i]`` (-71.0 ps at FF), whose register input is
+shared with the ``ray_valid`` path that bounds its setup, now through the
+multiplexer's select. ``flow/top/hold_fix.tcl`` now takes each short path's
+chain at the last cell input along it whose setup slack allows the whole
+chain (for these, the multiplexer's data input), and the second global
+route gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (top-15)
+     - setup (ps)
+     - TNS (ns)
+     - hold (ps)
+     - note
+   * - placement, ideal clocks
+     - -65.8
+     - -0.15
+     -
+     -
+   * - clock tree, placement parasitics
+     - -87.8
+     - -27.17
+     - -168.0
+     - worst: ``ray_valid`` into the skid buffer's multiplexers
+   * - global route
+     - -86.1
+     - -37.96
+     - -7.5
+     - 0 overflow; 515 slew violations repaired; 5,608 hold buffers at
+       4,042 cell inputs in three rounds; 740 s
+   * - detailed route
+     -
+     -
+     -
+     - 8 markers after 16 passes (3,289 s, 12 threads)
+   * - ECO, extracted
+     - -36.4
+     - -1.54
+     - -24.2
+     - -84.7 ps (TNS -14.39 ns) before; 1,711 cells to SLVT, 226 kept
+       for hold
+
+For comparison, top-13 (lane-8's views, gated intake) read -149.4 ps and
+hold -77.5 ps on its global routes and -65.9 ps (TNS -0.63 ns) and hold
+-68.3 ps after its ECO. Top-15's swap rounds (``flow/route/eco.tcl``)
+began with 801 endpoints within 5 ps and ended with 225 that no swap
+improved, where top-13's began with 928 and ended with 16; so top-15's
+worst is better and its TNS larger (-1.54 against -0.63 ns).
+
+The detailed router's 8 markers are M6 spacings at four places (each
+reported twice) where ``shell_data[242]`` and ``shell_data[317]`` run
+beside the notch's obstruction at x = 434.5 um, the same kind as top-12's
+four at ``load_data[255]``.
+
+Own checks on top-15's final database: outline check passes
+(``scripts/check_outline.tcl``); SLVT share 12.7% of the top's own cells
+(6,330 of 49,884) and 14.7% of the block (196,866 of 1,338,480)
+(``scripts/check_targets.tcl``); area 261,484 um2 at 45% of the core.
+
+Sign-off of top-13
+------------------
+
+Top-13 was streamed to GDS and its views written this session (the stage
+databases of ``build/rtu_top13``, keys brought up to the committed flow;
+its views on lane-8's). The full run (``signoff run signoff/rtu_top.toml
+-j 6``) passed lock, design, bench (16 of 16), coverage, size, structure,
+equiv (6 of 6), gatesim (24 of 24), mutants (survivors 16 and 23), rtl (7
+of 7) and crossings (9 of 9); antenna is N/A on this kit. While cutting the
+GDS into DRC windows its process reached 43.8 GB and the kernel killed it
+(1,200 windows written; other processes held about 3.5 GB). A second run,
+``--only lvs,routing,placement,macros,grid``, passed grid (7 of 7),
+placement (4 of 4) and macros (7 of 7); its routing check reached 41.2 GB
+beside top-15's detailed route (about 9 GB) and was killed. A third,
+``--only lvs``, was killed at 31.6 GB in the same shape survey, again with
+the detailed route beside it. DRC, routing and LVS now stand in
+``signoff/pending`` with reasons that start with ``tool:``.

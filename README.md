@@ -10,9 +10,9 @@ tiles (`rtu_lane`), each of which tests one shell against a broadcast ray every
 five cycles in a 19-bit floating-point format. The target is ASAP7 at
 937.5 MHz in an L-shaped outline.
 
-![Top of run top-12 after detailed routing: 12 lanes, hub in column 2 above the candidate pins, L1 notch to the north-east, the hub-to-lane trunks on M6 (blue) along the channel between rows 0 and 1](runs/top_floorplan.png)
+![Top of run top-15 after detailed routing: 12 lanes, hub in column 2 above the candidate pins, L1 notch to the north-east, the hub-to-lane trunks on M6 (blue) along the channel between rows 0 and 1](runs/top_floorplan.png)
 
-The picture is the routed top of run top-12 (`flow/top/picture.tcl` on `6_final.odb`, halved). The trunks to both arms run on M6 (blue) over the lanes beside the channel between rows 0 and 1, and to the north arm on M7 (pink) over lane 1.
+The picture is the routed top of run top-15 (`flow/top/picture.tcl` on `6_final.odb`, halved). The trunks to both arms run on M6 (blue) over the lanes beside the channel between rows 0 and 1, and to the north arm on M7 (pink) over lane 1.
 
 ## Status
 
@@ -24,38 +24,45 @@ tracks (`doc/plan.rst`, Physical plan). The lane
 is built by the committed flow to GDS with its abstract and timing views (run
 lane-10), and `signoff run` reads it as OPEN: 25 checks pass, and its size
 is open (`runs/lane_signoff.rst`, fourth run; figures in `runs/signoff.csv`).
-The top is routed to GDS with its views (run top-12, the flow of commit
-a0c5bc8): the detailed router left 4 violations, and after extraction and
-the threshold-swap ECO setup is -102.3 ps (TNS -0.97 ns) and hold
--149.2 ps. The top was placed and clocked on lane-8's views, which have the
-same abstract as lane-10's (`runs/top_route_12.rst`). Its full sign-off
-run passed every check it reached (lock, design, bench, coverage, size,
-structure, equivalence, gate-level simulation, mutants, placement and
-grid) and was stopped by the kernel's memory limit while it cut the GDS
-into DRC windows. A timing run then failed slack and electrical, which
-stand in `signoff/pending` (below). Commit bbb4e89 adds hold-buffer
-chains at the global route; its run top-13 routes with no violation and
-reads setup -65.9 ps and hold -68.3 ps after its ECO, with no GDS or
-sign-off yet (below). Figures name their run in
-`runs/runs.csv`; the lane's figures below come from commit de3774b's flow
-(lane-10), the others from the run named.
+
+The top is routed to GDS with its views by the flow of commit 9f82bbc (run
+top-15, `runs/top_route_14.rst`): after extraction and the threshold-swap
+ECO, setup is -36.4 ps (TNS -1.54 ns) and hold -24.2 ps, and the detailed
+router leaves 8 markers of M6 spacing at four places where two shell-port
+nets pass the notch. Top-15 is the first top placed on the views of the
+lane as built (lane-10): top-12 and top-13 were placed on lane-8's views,
+whose input pins carry a quarter less load, which is why sign-off found
+slews that the flow had not seen. Top-15 also repairs slew and capacitance
+on the global routes, puts its hold chains where setup allows, and leaves
+the registers behind the handshake inputs ungated.
+
+Sign-off of the top: the full run on top-13 passed lock, design, bench,
+coverage, size, structure, equiv, gatesim (24 of 24), mutants, rtl and
+crossings (9 of 9), and `--only` runs passed grid, placement and macros.
+DRC, routing and LVS cannot run at the top on this 47 GB machine: each
+reads the layout into one process that the kernel killed at 31.6 to
+43.8 GB, and they stand in `signoff/pending` with reasons that start with
+`tool:` (below). Timing, electrical, power and IR of top-15 are below,
+from the run named. Figures name their run in `runs/runs.csv`; the lane's
+figures below come from commit de3774b's flow (lane-10), the others from
+the run named.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
 | first-candidate latency | at most 64 cycles | 58 | testbench `latency`, sign-off of lane-10 |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 32,138 | synthesis of lane-10 and of the top at 7d99e35; lane size open |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 34,011 | synthesis of lane-10 and of the top at 9f82bbc (1,006 registers behind the handshake inputs ungated); lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
-| top setup slack at placement | within 5% of the period (-53 ps) | -12.9 ps | top-12, ideal clocks, SS |
-| top slack after the tree | met at SS and FF | setup -112.8 ps, hold -201.7 ps | top-12, placement parasitics |
+| top setup slack at placement | within 5% of the period (-53 ps) | -65.8 ps (top-12: -12.9 ps) | top-15, ideal clocks, SS |
+| top slack after the tree | met at SS and FF | setup -87.8 ps, hold -168.0 ps | top-15, placement parasitics |
 | top slack, routed | met at SS and FF | setup -102.3 ps (TNS -0.97 ns), hold -149.2 ps; top-13: -65.9 ps (TNS -0.63 ns), hold -68.3 ps | top-12 (sign-off) and top-13 (ECO stage), extracted |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 |
 | lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 |
 | lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10, `scripts/check_targets.tcl` |
-| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-12, `scripts/check_outline.tcl` |
+| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-15, `scripts/check_outline.tcl` |
 | channels | at most 12 um | 8.208 um between columns, 8.910 um between rows | top-12 floorplan |
-| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 14.0% (5,891 of 42,209); block 14.8% | lane-10 and top-12, `scripts/check_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 12.7% (6,330 of 49,884); block 14.7% (196,866 of 1,338,480) | lane-10 and top-15, `scripts/check_targets.tcl` |
 | clock skew | at most 100 ps across the hierarchy | 255.9 ps at SS and 158.3 ps at FF across the hierarchy; lane alone 53.9 ps (latency 322 ps) | flat timing of top-12 and lane-10; sign-off of lane-10 |
 | static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top not run | sign-off of lane-10 |
 | lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 |
@@ -64,43 +71,37 @@ sign-off yet (below). Figures name their run in
 
 What is open:
 
-- The top's timing. After top-12's ECO, setup misses by 102.3 ps (TNS
-  -0.97 ns) on two paths from `u_issue.read_side` to the candidate data and
-  on the `ray_valid` input to the clones of a ray-intake clock gate
-  (gating checks, -57 to -71 ps), and hold by 149.2 ps. The tree is about
-  1 ns deep, since it pads the hub to the lanes' pins plus the lane's own
-  tree (303 ps), so with 5% OCV registers on separate branches lose up to
-  100 ps to the derate alone. Hold repair by the resizer managed about one
-  endpoint in 2 s against 4,040; top-13 (commit bbb4e89) puts hold-buffer
-  chains at the failing inputs instead, which took hold on the global
-  routes from -159.6 to -77.5 ps with setup unchanged, and leaves 359
-  inputs that have no setup slack to give. Routed (0 router violations)
-  and after its ECO, top-13 reads setup -65.9 ps (TNS -0.63 ns) and hold
-  -68.3 ps; it has no GDS, views or sign-off run yet, and ran with the
-  committed stage scripts in a second build folder (`build/rtu_top13`).
-- Top-12's detailed route leaves 4 violations, M6 spacing between the shell
-  port's pin `load_data[255]` and the notch's obstruction.
-- The top's sign-off has not run to the end. The full run on top-12
-  (`signoff run signoff/rtu_top.toml -j 6`) passed lock, design, bench,
-  coverage, size, structure, equiv, gatesim (24 of 24), mutants, placement
-  and grid; its RTL comparison passed every item but the stale pending row
-  for `ctrl_sel`, which is now removed. While it cut the 630 MB GDS into
-  1,091 DRC windows its process held 38 GB and the kernel killed it, with a
-  second sign-off run on the same machine, so routing, DRC, LVS, parasitics,
-  timing, power and IR have no figure from it. A second, `--only` run
-  judged crossings (9 of 9 pass) and was stopped, since its power and IR
-  checks queued behind an hour of grid analysis, and a third
-  (`--only parasitics,corners,slack,clocks,electrical,constrained,sdc,exceptions,macros`,
-  `build/signoff_top12_timing`) passed parasitics, corners and macros and
-  failed slack and electrical. Slack: setup -102.3 ps at SS (26 of 21,577
-  endpoints, -1.04 ns in all), hold -149.2 ps at SS, -126.7 ps at TT and
-  -115.9 ps at FF (2,535 to 3,246 endpoints), the same in shift mode.
-  Electrical: 303 pins over the 320 ps slew limit at SS (worst 688 ps) and
-  36 over the capacitance limit (worst 124.6 fF against 92.2 fF). The worst
-  are buffers from the repair of the placement and tree stages on long
-  nets, and no stage after the tree repairs design rules. Clocks,
-  constrained, sdc and exceptions had not reported when these figures were
-  written. The top's DRC needs a run with the machine to itself.
+- The top's timing. Top-15's ECO stage reads setup -36.4 ps (TNS
+  -1.54 ns) and hold -24.2 ps on its extracted parasitics; sign-off's
+  figures are below. The tree is about 1 ns deep, since it pads the hub to
+  the lanes' pins plus the lane's own tree (300 ps), so with 5% OCV
+  registers on separate branches lose up to 100 ps to the derate alone.
+  The port budgets count from the hub registers' mean arrival, and
+  registers clocked early lose the difference: the ray intake's skid
+  buffer is clocked 107 ps before that mean at SS (top-15's tree).
+- The top's placement misses its aim: -65.8 ps with ideal clocks (top-15),
+  against -53 ps (top-12: -12.9 ps). The placement stage prints no path;
+  after the tree the worst is `ray_valid` into the multiplexers that now
+  hold the skid buffer's enable.
+- Top-15's detailed route leaves 8 markers (four places, each reported
+  twice) of M6 spacing where `shell_data[242]` and `shell_data[317]` pass
+  the notch's obstruction; top-12 left 4 of the same kind at
+  `load_data[255]`, and top-13 none.
+- DRC, routing and LVS of the top: `signoff` reads the top's layout into
+  one process that the kernel killed at 43.8 GB (DRC, cutting windows),
+  41.2 GB (routing) and 31.6 GB (LVS, with a detailed route beside it) on
+  this 47 GB machine (top-13). They stand in `signoff/pending` with
+  reasons that start with `tool:`. The detailed router's own check (8
+  markers on top-15, 0 on top-13) and the lane's DRC and LVS at its own
+  sign-off stand in for DRC and routing; nothing of ours stands in for the
+  top's LVS.
+- The lane's input buffers stand up to 100 um from their pins (lane-10's
+  `input434` for `load_data[4]`), so its timing view gives 124 of 544 pins
+  over 10 fF and up to 22.6 fF. Placing the port buffers at the pins
+  would take a lane run and its sign-off.
+- Top-12 and top-13 were placed on lane-8's views, whose pins carry less
+  load than lane-10's; their sign-off figures (slack, electrical) are
+  for a top built against views other than those it is judged with.
 - Flat timing on routed data (`make flat-timing` on top-12's sign-off netlist
   and SPEF and lane-10's): the broadcast misses setup at SS by up to
   32.9 ps into the east arm's four far lanes (8 to 11), the stall path
@@ -109,7 +110,8 @@ What is open:
   -162.1 ps at SS and -119.4 ps at FF, all inside the hub. The
   compute-domain skew across the hierarchy is 255.9 ps at SS and 158.3 ps
   at FF, against 100 ps: the hub's registers arrive from 889 to 1,089 ps
-  at SS and the lanes' from 833 to 997 ps.
+  at SS and the lanes' from 833 to 997 ps. Flat timing has not run on
+  top-15.
 - The lane's hold at sign-off is +0.085 ps, which leaves no margin for the
   4 to 6 ps by which flat timing can read hold inside a block worse.
 - The lane is 95,640 cells against the specification's limit of 81,000

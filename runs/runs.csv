@@ -80,3 +80,5 @@ top-15,2026-12-21,9f82bbc,rtu_top,global_route,-0.0861,-37.96,-0.0075,0,,261484,
 top-15,2026-12-21,9f82bbc,rtu_top,detail_route,,,,,8,,,12009 1545 909 62 52 51 51 8 8 8 8 8 8; 3289 s on 12 threads; 8 markers of M6 spacing where shell_data[242] and [317] pass the notch obstruction
 top-15,2026-12-21,9f82bbc,rtu_top,eco,-0.0364,-1.537,-0.0242,,8,,,extracted: -0.0847 (TNS -14.39 ns) before; 1711 cells to SLVT and 226 kept for hold
 top-15,2026-12-21,9f82bbc,rtu_top,final,-0.0364,-1.537,-0.0242,,8,261484,,GDS and views written; outline check passes; SLVT top 12.7% block 14.7%
+top-15,2026-12-21,9f82bbc,rtu_top,signoff,-0.0316,-0.7856,-0.0242,,,,,"--only run: pass size structure equiv rtl parasitics corners; slack open (setup 132 of 21546 endpoints; hold -24.2 ps SS, -19.5 TT, -21.2 FF, 145 to 344 endpoints); electrical fails (22 pins over the slew limit at SS, worst 366 ps; stale capacitance row); clocks not reported"
+top-15,2026-12-21,9f82bbc,rtu_top,flat_timing,-0.0492,,-0.1034,,,,,"make flat-timing on this run's netlist and SPEF with lane-10's: broadcast -49.2 ps into lanes 8 and 9; hold -103.4 ps SS and -83.2 ps FF from lane 7's outputs into u_sort; skew 254.2 ps SS and 169.1 ps FF"

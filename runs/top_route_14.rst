@@ -186,3 +186,62 @@ beside top-15's detailed route (about 9 GB) and was killed. A third,
 ``--only lvs``, was killed at 31.6 GB in the same shape survey, again with
 the detailed route beside it. DRC, routing and LVS now stand in
 ``signoff/pending`` with reasons that start with ``tool:``.
+
+Sign-off of top-15
+------------------
+
+``signoff run signoff/rtu_top.toml --only
+parasitics,corners,slack,electrical,clocks,size,structure,equiv,rtl -j 8``
+(``build/signoff_top15_a``), on top-15's GDS and final database:
+
+- PASS size (2 of 2), structure (7 of 7), equiv (6 of 6), rtl (7 of 7),
+  parasitics (3 of 3) and corners (11 of 11).
+- slack, open: setup -31.6 ps at SS in the functional mode, ``ray_valid``
+  into ``u_ray_intake.skid_data[20]``, 132 of 21,546 endpoints, -0.79 ns
+  in all; the shift mode meets setup. Hold -24.2 ps at SS (145 endpoints,
+  -1.05 ns), -19.5 ps at TT (167, -0.73 ns) and -21.2 ps at FF (344,
+  -1.80 ns), the same in both modes, all between hub registers
+  (``u_sort.record_exit[36]`` to ``u_shell_loader.load_data[128]``,
+  ``u_sort.record_ray_id[6]`` to ``u_issue.exit_held[0][239]``).
+  Top-12's run read -102.3 ps and -149.2 ps.
+- electrical, failed: 22 pins over the 320 ps slew limit at SS (worst
+  366 ps on ``place34542/Y``) and 2 at TT and FF (worst 347 ps), against
+  top-12's 303 (worst 688 ps); capacitance passes, so its pending row was
+  stale and is removed.
+- clocks (with sdc, constrained and exceptions not asked for) had not
+  reported when this record was written.
+
+Flat timing on top-15 (``make flat-timing`` with ``FLAT_DIR``,
+``FLAT_TOP_NETLIST`` and the top's SPEFs from this run, and lane-10's
+sign-off netlist and SPEFs; 1,940 s for SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-15
+     - top-12
+   * - broadcast setup at SS, worst lane
+     - -49.2 ps (lanes 8 and 9)
+     - -32.9 ps (lanes 8 to 11)
+   * - stall setup at SS / load setup at SS
+     - +136.5 / +61.9 ps
+     - +185.3 / +44.5 ps
+   * - hold into the lanes, FF
+     - +28.1 ps
+     - +35.7 ps
+   * - whole design: setup SS, hold SS, hold FF
+     - -49.2, -103.4, -83.2 ps
+     - -102.3, -162.1, -119.4 ps
+   * - skew across the hierarchy, SS / FF
+     - 254.2 / 169.1 ps
+     - 255.9 / 158.3 ps
+
+The worst hold is from a lane's output into the sort network: lane 7's
+``u_merge.hit_exit[15]``, clocked at 713 ps, to ``u_sort.record_exit[148]``,
+clocked at 925 ps, with 0 ps of wire after the lane's output buffer. The
+top's sign-off with the lane's views shows nothing of the kind worse than
+-24.2 ps. The flat run has 8,968 drivers without parasitics, among them the
+top's side of the nets that cross a lane pin, which reads hold worse than
+it is; how much of the 79 ps between the two that explains was not
+measured.

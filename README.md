@@ -42,8 +42,12 @@ crossings (9 of 9), and `--only` runs passed grid, placement and macros.
 DRC, routing and LVS cannot run at the top on this 47 GB machine: each
 reads the layout into one process that the kernel killed at 31.6 to
 43.8 GB, and they stand in `signoff/pending` with reasons that start with
-`tool:` (below). Timing, electrical, power and IR of top-15 are below,
-from the run named. Figures name their run in `runs/runs.csv`; the lane's
+`tool:` (below). On top-15 an `--only` run passed size, structure, equiv,
+rtl, parasitics and corners; slack is open at setup -31.6 ps and hold
+-24.2 ps, and electrical at 22 pins over the slew limit (capacitance now
+passes), both in `signoff/pending`. Gatesim, crossings, grid, placement,
+macros, power, IR and the timing audits (clocks, sdc, constrained,
+exceptions) have no figure for top-15. Figures name their run in `runs/runs.csv`; the lane's
 figures below come from commit de3774b's flow (lane-10), the others from
 the run named.
 
@@ -56,24 +60,25 @@ the run named.
 | lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
 | top setup slack at placement | within 5% of the period (-53 ps) | -65.8 ps (top-12: -12.9 ps) | top-15, ideal clocks, SS |
 | top slack after the tree | met at SS and FF | setup -87.8 ps, hold -168.0 ps | top-15, placement parasitics |
-| top slack, routed | met at SS and FF | setup -102.3 ps (TNS -0.97 ns), hold -149.2 ps; top-13: -65.9 ps (TNS -0.63 ns), hold -68.3 ps | top-12 (sign-off) and top-13 (ECO stage), extracted |
+| top slack, routed | met at SS and FF | setup -31.6 ps at SS (132 of 21,546 endpoints, -0.79 ns in all); hold -24.2 ps at SS, -19.5 ps at TT, -21.2 ps at FF (145 to 344 endpoints); top-12: -102.3 ps and -149.2 ps | sign-off of top-15 (`--only` run, SPEF of sign-off's own extraction) |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 |
 | lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 |
 | lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10, `scripts/check_targets.tcl` |
 | outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-15, `scripts/check_outline.tcl` |
 | channels | at most 12 um | 8.208 um between columns, 8.910 um between rows | top-12 floorplan |
 | SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 12.7% (6,330 of 49,884); block 14.7% (196,866 of 1,338,480) | lane-10 and top-15, `scripts/check_targets.tcl` |
-| clock skew | at most 100 ps across the hierarchy | 255.9 ps at SS and 158.3 ps at FF across the hierarchy; lane alone 53.9 ps (latency 322 ps) | flat timing of top-12 and lane-10; sign-off of lane-10 |
+| clock skew | at most 100 ps across the hierarchy | 254.2 ps at SS and 169.1 ps at FF across the hierarchy; lane alone 53.9 ps (latency 322 ps) | flat timing of top-15 and lane-10; sign-off of lane-10 |
 | static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top not run | sign-off of lane-10 |
 | lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, top-12 and top-13, `scripts/scan_flush.py` |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, top-12, top-13 and top-15, `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top's timing. Top-15's ECO stage reads setup -36.4 ps (TNS
-  -1.54 ns) and hold -24.2 ps on its extracted parasitics; sign-off's
-  figures are below. The tree is about 1 ns deep, since it pads the hub to
+- The top's timing. Sign-off reads top-15 at setup -31.6 ps (132
+  endpoints, all `ray_valid` into the skid buffer's multiplexers) and hold
+  -24.2 ps (145 to 344 endpoints inside the hub); its ECO stage had read
+  -36.4 ps and -24.2 ps. The tree is about 1 ns deep, since it pads the hub to
   the lanes' pins plus the lane's own tree (300 ps), so with 5% OCV
   registers on separate branches lose up to 100 ps to the derate alone.
   The port budgets count from the hub registers' mean arrival, and
@@ -102,16 +107,23 @@ What is open:
 - Top-12 and top-13 were placed on lane-8's views, whose pins carry less
   load than lane-10's; their sign-off figures (slack, electrical) are
   for a top built against views other than those it is judged with.
-- Flat timing on routed data (`make flat-timing` on top-12's sign-off netlist
-  and SPEF and lane-10's): the broadcast misses setup at SS by up to
-  32.9 ps into the east arm's four far lanes (8 to 11), the stall path
-  keeps +185.3 ps and the load bus +44.5 ps, and hold into the lanes keeps
-  at least +35.7 ps at FF. The whole design reads setup -102.3 ps, hold
-  -162.1 ps at SS and -119.4 ps at FF, all inside the hub. The
-  compute-domain skew across the hierarchy is 255.9 ps at SS and 158.3 ps
-  at FF, against 100 ps: the hub's registers arrive from 889 to 1,089 ps
-  at SS and the lanes' from 833 to 997 ps. Flat timing has not run on
-  top-15.
+- Flat timing on routed data (`make flat-timing` with `FLAT_DIR`,
+  `FLAT_TOP_NETLIST` and the top's SPEFs set to top-15's sign-off run,
+  and lane-10's; `build/flat_timing15/summary.txt`): the broadcast misses
+  setup at SS by 49.2 ps into lanes 8 and 9 and 30.8 ps into lanes 10 and
+  11, the stall path keeps +136.5 ps and the load bus +61.9 ps, and hold
+  into the lanes keeps at least +28.1 ps at FF. The whole design reads
+  setup -49.2 ps and hold -103.4 ps at SS and -83.2 ps at FF, on paths
+  from a lane's outputs into the sort network (lane 7's
+  `u_merge.hit_exit[15]` to `u_sort.record_exit[148]`: the lane's register
+  is clocked 211 ps before the hub's). The top's sign-off, with the lane's
+  views, reads no such path worse than -24.2 ps. The flat run leaves 8,968
+  drivers without parasitics, among them the top's side of nets that
+  cross a lane pin (the path above shows 0 ps of wire from the lane's
+  output buffer to the register), which makes hold read worse than it is;
+  how much of the difference that explains is not known. The
+  compute-domain skew across the hierarchy is 254.2 ps at SS and
+  169.1 ps at FF against 100 ps (top-12: 255.9 and 158.3 ps).
 - The lane's hold at sign-off is +0.085 ps, which leaves no margin for the
   4 to 6 ps by which flat timing can read hold inside a block worse.
 - The lane is 95,640 cells against the specification's limit of 81,000

@@ -122,14 +122,18 @@ detailed_placement
 estimate_on_routes
 
 # HOLD
-# Paths within 5 ps of hold at FF get chains of hold buffers at a cell input
-# along them, as far as that input's setup slack less 20 ps allows
-# (flow/top/hold_fix.tcl). An HB4xp67
-# with a light load takes about 30 ps at FF and 2.7 times as long at SS.
+# Paths within 25 ps of hold at either corner get chains of hold buffers at
+# a cell input along them, as far as that input's setup slack less 20 ps
+# allows (flow/top/hold_fix.tcl). An HB4xp67 with a light load takes about
+# 30 ps at FF and 2.7 times as long at SS, and a chain is counted at FF.
+# The margin covers the extraction: on top-15, repaired to 5 ps at FF on
+# the global routes, hold read -1.6 ps at FF and -7.5 ps at SS there, and
+# -24.2 ps after extraction, one path at FF losing 17.5 ps.
+set hold_margin 25
 source $::env(PROJECT_DIR)/flow/top/hold_fix.tcl
 for {set round 1} {$round <= 3} {incr round} {
-  lassign [fix_hold_round 5 30 2.7 20 HB4xp67_ASAP7_75t_L 8] inputs cells paths
-  utl::info FLW 40 "hold round $round: $paths paths within 5 ps, $cells cells at $inputs inputs"
+  lassign [fix_hold_round $hold_margin 30 2.7 20 HB4xp67_ASAP7_75t_L 8] inputs cells paths
+  utl::info FLW 40 "hold round $round: $paths paths within $hold_margin ps, $cells cells at $inputs inputs"
   estimate_on_routes
   if {$cells == 0} {
     break

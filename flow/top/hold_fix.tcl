@@ -37,7 +37,7 @@ proc hold_chain {iterm master count} {
 # setup slack allows the whole chain, and at the one with the most room
 # where none does.
 proc fix_hold_round {margin cell_delay slow_factor setup_reserve master max_chain} {
-  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $margin]
   # The paths are read in full first: a setup query or an edit invalidates
   # them.

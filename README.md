@@ -34,7 +34,7 @@ lane as built (lane-10): top-12 and top-13 were placed on lane-8's views,
 whose input pins carry a quarter less load, which is why sign-off found
 slews that the flow had not seen. Top-15 also repairs slew and capacitance
 on the global routes, puts its hold chains where setup allows, and leaves
-the registers behind the handshake inputs ungated. The next commit
+the registers behind the handshake inputs ungated. Commit e256c63
 repairs hold on the global routes to 25 ps at both corners instead of 5 ps
 at FF (`flow/top/global_route.tcl`); its run, top-16, had not finished
 when these figures were written.

@@ -82,3 +82,7 @@ top-15,2026-12-21,9f82bbc,rtu_top,eco,-0.0364,-1.537,-0.0242,,8,,,extracted: -0.
 top-15,2026-12-21,9f82bbc,rtu_top,final,-0.0364,-1.537,-0.0242,,8,261484,,GDS and views written; outline check passes; SLVT top 12.7% block 14.7%
 top-15,2026-12-21,9f82bbc,rtu_top,signoff,-0.0316,-0.7856,-0.0242,,,,,"--only run: pass size structure equiv rtl parasitics corners; slack open (setup 132 of 21546 endpoints; hold -24.2 ps SS, -19.5 TT, -21.2 FF, 145 to 344 endpoints); electrical fails (22 pins over the slew limit at SS, worst 366 ps; stale capacitance row); clocks not reported"
 top-15,2026-12-21,9f82bbc,rtu_top,flat_timing,-0.0492,,-0.1034,,,,,"make flat-timing on this run's netlist and SPEF with lane-10's: broadcast -49.2 ps into lanes 8 and 9; hold -103.4 ps SS and -83.2 ps FF from lane 7's outputs into u_sort; skew 254.2 ps SS and 169.1 ps FF"
+top-16,2026-12-21,e256c63,rtu_top,global_route,-0.0906,-37.99,-0.0072,0,,262351,,"top-15's tree; hold chains to 25 ps at both corners: 14112 HB4xp67 at 10163 inputs in three rounds (top-15: 5608); 715 s"
+top-16,2026-12-21,e256c63,rtu_top,detail_route,,,,,4,,,"12320 1594 994 72 49 48 48 4 4 4 4 4 4 (16 passes); 4563 s on 10 threads; 4 markers of M6 spacing where shell_data[317] passes the notch obstruction"
+top-16,2026-12-21,e256c63,rtu_top,eco,-0.0455,-6.678,-0.0067,,4,,,"extracted: -0.1146 (TNS -22.11 ns) before; 2077 cells to SLVT and 35 kept for hold; 315 endpoints left within 5 ps"
+top-16,2026-12-21,e256c63,rtu_top,final,-0.0455,-6.678,-0.0067,,4,262351,,"outline check passes; SLVT top 11.5% block 14.6%"

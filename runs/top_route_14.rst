@@ -1,5 +1,5 @@
-Top on lane-10's views, with design-rule repair on the routes (top-14 and top-15)
-==================================================================================
+Top on lane-10's views, with design-rule repair on the routes (top-14 to top-16)
+=================================================================================
 
 Top-12 and top-13 were placed, clocked and routed on lane-8's timing views
 (``TOP_LANE_VIEWS=build/lane8``), while sign-off times the top with the
@@ -245,3 +245,48 @@ top's sign-off with the lane's views shows nothing of the kind worse than
 top's side of the nets that cross a lane pin, which reads hold worse than
 it is; how much of the 79 ps between the two that explains was not
 measured.
+
+Top-16: hold margin of 25 ps at both corners
+--------------------------------------------
+
+On top-15 the global route's chains brought hold to 5 ps at FF on the
+routes' estimate; hold then read -1.6 ps at FF and -7.5 ps at SS there,
+and -24.2 ps after extraction, one path (``u_ray_intake.ray_out[78]`` to
+``u_ray_store.origin[5][78]``) losing 17.5 ps at FF. Commit e256c63 repairs
+to 25 ps and takes the short paths of both corners. Top-16 is that flow
+from top-15's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-15
+     - top-16
+   * - global route: setup, TNS, hold
+     - -86.1 ps, -37.96 ns, -7.5 ps
+     - -90.6 ps, -37.99 ns, -7.2 ps
+   * - hold buffers at the global route
+     - 5,608 at 4,042 inputs
+     - 14,112 at 10,163 inputs
+   * - detailed route
+     - 8 markers, 3,289 s (12 threads)
+     - 4 markers, 4,563 s (10 threads)
+   * - ECO, extracted: setup, TNS, hold
+     - -36.4 ps, -1.54 ns, -24.2 ps
+     - -45.5 ps, -6.68 ns, -6.7 ps
+   * - endpoints within 5 ps after the swaps
+     - 225
+     - 315
+   * - SLVT share, top's own cells
+     - 12.7%
+     - 11.5% (6,696 of 58,388)
+
+The margin took hold from -24.2 to -6.7 ps, and cost setup 9 ps of WNS and
+5.1 ns of TNS: the worst paths are still ``ray_valid`` into the skid
+buffer's multiplexers, now -45.5 ps. The global-route estimate still
+read -7.2 ps of hold, on paths whose every cell input lacked the setup
+slack for a chain. Top-16's worst hold after extraction is
+``u_ray_store.tmin[5][7]`` to ``u_bcast.bcast_tmin[7]`` (-6.7 ps). Its
+four router markers are two places, each reported twice, where
+``shell_data[317]`` passes the notch's obstruction. Outline and SLVT checks
+pass; top-16 has no scan flush or sign-off run in this record.

@@ -36,8 +36,10 @@ slews that the flow had not seen. Top-15 also repairs slew and capacitance
 on the global routes, puts its hold chains where setup allows, and leaves
 the registers behind the handshake inputs ungated. Commit e256c63
 repairs hold on the global routes to 25 ps at both corners instead of 5 ps
-at FF (`flow/top/global_route.tcl`); its run, top-16, had not finished
-when these figures were written.
+at FF (`flow/top/global_route.tcl`); its run, top-16, reads after its ECO
+setup -45.5 ps (TNS -6.68 ns) and hold -6.7 ps, with 4 router markers
+(flow figures; no sign-off run): hold better by 17.5 ps, setup worse by
+9 ps.
 
 Sign-off of the top: the full run on top-13 passed lock, design, bench,
 coverage, size, structure, equiv, gatesim (24 of 24), mutants, rtl and

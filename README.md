@@ -29,7 +29,7 @@ The top is routed to GDS with its views by the flow of commit 9f82bbc (run
 top-15, `runs/top_route_14.rst`): after extraction and the threshold-swap
 ECO, setup is -36.4 ps (TNS -1.54 ns) and hold -24.2 ps, and the detailed
 router leaves 8 markers of M6 spacing at four places where two shell-port
-nets pass the notch. Top-15 is the first top placed on the views of the
+nets pass the notch. Top-14 was the first top placed on the views of the
 lane as built (lane-10): top-12 and top-13 were placed on lane-8's views,
 whose input pins carry a quarter less load, which is why sign-off found
 slews that the flow had not seen. Top-15 also repairs slew and capacitance

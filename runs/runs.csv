@@ -86,3 +86,4 @@ top-16,2026-12-21,e256c63,rtu_top,global_route,-0.0906,-37.99,-0.0072,0,,262351,
 top-16,2026-12-21,e256c63,rtu_top,detail_route,,,,,4,,,"12320 1594 994 72 49 48 48 4 4 4 4 4 4 (16 passes); 4563 s on 10 threads; 4 markers of M6 spacing where shell_data[317] passes the notch obstruction"
 top-16,2026-12-21,e256c63,rtu_top,eco,-0.0455,-6.678,-0.0067,,4,,,"extracted: -0.1146 (TNS -22.11 ns) before; 2077 cells to SLVT and 35 kept for hold; 315 endpoints left within 5 ps"
 top-16,2026-12-21,e256c63,rtu_top,final,-0.0455,-6.678,-0.0067,,4,262351,,"outline check passes; SLVT top 11.5% block 14.6%"
+top-16,2026-12-21,e256c63,rtu_top,signoff,-0.0317,-2.903,-0.0050,,,,,"--only parasitics,corners,slack,electrical: pass parasitics corners; slack open (setup 222 of 21546 endpoints; hold -3.6 ps SS 8 endpoints, -0.7 TT 1, -5.0 FF 4); electrical open (23 slew pins at SS, worst 391 ps); scan flush passes"

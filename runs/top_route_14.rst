@@ -289,4 +289,22 @@ slack for a chain. Top-16's worst hold after extraction is
 ``u_ray_store.tmin[5][7]`` to ``u_bcast.bcast_tmin[7]`` (-6.7 ps). Its
 four router markers are two places, each reported twice, where
 ``shell_data[317]`` passes the notch's obstruction. Outline and SLVT checks
-pass; top-16 has no scan flush or sign-off run in this record.
+pass, and so does the scan flush (7,684 flops on the chains).
+
+Sign-off of top-16 (``signoff run signoff/rtu_top.toml --only
+parasitics,corners,slack,electrical -j 10``, ``build/signoff_top16``):
+
+- PASS parasitics (3 of 3) and corners (11 of 11).
+- slack, open: setup -31.7 ps at SS, ``ray_valid`` into
+  ``u_ray_intake.skid_data[20]`` as on top-15, 222 of 21,546 endpoints,
+  -2.90 ns in all; hold -3.6 ps at SS (8 endpoints,
+  ``u_ray_intake.ray_out[17]`` to ``u_ray_store.origin[9][17]``), -0.7 ps
+  at TT (1) and -5.0 ps at FF (4, ``u_ray_store.tmin[5][7]`` to
+  ``u_bcast.bcast_tmin[7]``), the same in both modes.
+- electrical, open: 23 pins over the slew limit at SS (worst 391 ps on
+  ``place33912/Y``) and 2 at TT and FF; capacitance passes.
+
+Sign-off read setup 13.8 ps better than the flow's own ECO stage did
+(-31.7 against -45.5 ps) and hold 1.7 ps better; on top-15 the two agreed
+within 4.8 ps. Top-16 is the better of the two at sign-off: the same worst
+setup, and hold -5.0 ps against -24.2 ps, for 2.1 ns more setup TNS.

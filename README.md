@@ -36,10 +36,11 @@ slews that the flow had not seen. Top-15 also repairs slew and capacitance
 on the global routes, puts its hold chains where setup allows, and leaves
 the registers behind the handshake inputs ungated. Commit e256c63
 repairs hold on the global routes to 25 ps at both corners instead of 5 ps
-at FF (`flow/top/global_route.tcl`); its run, top-16, reads after its ECO
-setup -45.5 ps (TNS -6.68 ns) and hold -6.7 ps, with 4 router markers
-(flow figures; no sign-off run): hold better by 17.5 ps, setup worse by
-9 ps.
+at FF (`flow/top/global_route.tcl`); its run, top-16, is sign-off's best
+top: setup -31.7 ps at SS (222 endpoints) and hold -5.0 ps at worst
+(13 endpoints over three corners), against top-15's -31.6 ps and
+-24.2 ps, with 4 router markers at the notch and 23 pins over the slew
+limit at SS. Its own ECO stage had read setup -45.5 ps and hold -6.7 ps.
 
 Sign-off of the top: the full run on top-13 passed lock, design, bench,
 coverage, size, structure, equiv, gatesim (24 of 24), mutants, rtl and
@@ -48,11 +49,14 @@ DRC, routing and LVS cannot run at the top on this 47 GB machine: each
 reads the layout into one process that the kernel killed at 31.6 to
 43.8 GB, and they stand in `signoff/pending` with reasons that start with
 `tool:` (below). On top-15 an `--only` run passed size, structure, equiv,
-rtl, parasitics and corners; slack is open at setup -31.6 ps and hold
--24.2 ps, and electrical at 22 pins over the slew limit (capacitance now
-passes), both in `signoff/pending`. Gatesim, crossings, grid, placement,
-macros, power, IR and the timing audits (clocks, sdc, constrained,
-exceptions) have no figure for top-15. Figures name their run in `runs/runs.csv`; the lane's
+rtl, parasitics and corners; on top-16 one passed parasitics and corners.
+Slack is open at setup -31.7 ps and hold -5.0 ps (top-16), and electrical
+at 23 pins over the slew limit (capacitance now passes), both in
+`signoff/pending`. Gatesim, crossings, grid, placement, macros, power, IR
+and the timing audits (clocks, sdc, constrained, exceptions) have no
+figure for top-15 or top-16, and top-16 none for size, structure, equiv
+or rtl (its synthesized netlist is top-15's; its final netlist, with more
+hold buffers, was not compared). Figures name their run in `runs/runs.csv`; the lane's
 figures below come from commit de3774b's flow (lane-10), the others from
 the run named.
 
@@ -65,7 +69,7 @@ the run named.
 | lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
 | top setup slack at placement | within 5% of the period (-53 ps) | -65.8 ps (top-12: -12.9 ps) | top-15, ideal clocks, SS |
 | top slack after the tree | met at SS and FF | setup -87.8 ps, hold -168.0 ps | top-15, placement parasitics |
-| top slack, routed | met at SS and FF | setup -31.6 ps at SS (132 of 21,546 endpoints, -0.79 ns in all); hold -24.2 ps at SS, -19.5 ps at TT, -21.2 ps at FF (145 to 344 endpoints); top-12: -102.3 ps and -149.2 ps | sign-off of top-15 (`--only` run, SPEF of sign-off's own extraction) |
+| top slack, routed | met at SS and FF | setup -31.7 ps at SS (222 of 21,546 endpoints, -2.90 ns in all); hold -3.6 ps at SS, -0.7 ps at TT, -5.0 ps at FF (8, 1 and 4 endpoints); top-15: -31.6 ps and -24.2 ps; top-12: -102.3 ps and -149.2 ps | sign-off of top-16 and top-15 (`--only` runs, SPEF of sign-off's own extraction) |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 |
 | lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 |
 | lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10, `scripts/check_targets.tcl` |
@@ -75,15 +79,14 @@ the run named.
 | clock skew | at most 100 ps across the hierarchy | 254.2 ps at SS and 169.1 ps at FF across the hierarchy; lane alone 53.9 ps (latency 322 ps) | flat timing of top-15 and lane-10; sign-off of lane-10 |
 | static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top not run | sign-off of lane-10 |
 | lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, top-12, top-13 and top-15, `scripts/scan_flush.py` |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, top-12, top-13, top-15 and top-16, `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top's timing. Sign-off reads top-15 at setup -31.6 ps (132
+- The top's timing. Sign-off reads top-16 at setup -31.7 ps (222
   endpoints, all `ray_valid` into the skid buffer's multiplexers) and hold
-  -24.2 ps (145 to 344 endpoints inside the hub); its ECO stage had read
-  -36.4 ps and -24.2 ps. The tree is about 1 ns deep, since it pads the hub to
+  -5.0 ps (13 endpoints inside the hub over three corners). The tree is about 1 ns deep, since it pads the hub to
   the lanes' pins plus the lane's own tree (300 ps), so with 5% OCV
   registers on separate branches lose up to 100 ps to the derate alone.
   The port budgets count from the hub registers' mean arrival, and

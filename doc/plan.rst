@@ -625,6 +625,16 @@ failing test, and is listed here with that reason.
   (run top-8) missed setup by 75 ps from the load bus's bad-shell check to
   the ``BAD_SHELLS`` counter's clock gate. The interface now says that an
   event is counted one cycle after it occurs.
+- Commit after a50e1ab: the ray intake's two entries take ``ray_data`` in
+  every cycle that ``ray_ready`` is high and they could hold a ray taken
+  then, whether or not ``ray_valid`` offers one, since an entry's data
+  counts only with its valid bit. Sign-off of run top-16 missed setup by
+  31.7 ps at SS on 222 endpoints, all from ``ray_valid`` into the skid
+  buffer's 272 data registers, whose enable followed the port through the
+  ``accept`` term (run record "Top on lane-10's views", section Top-16).
+  ``ray_valid`` now reaches only the valid bits and the admission state.
+  An entry's data is read only with its valid bit set, so the ports behave
+  as before (by that reasoning, not by a proof); the bench passes.
 
 The top's synthesis runs with ``-nofsm`` since commit 7d99e35 (no RTL
 change). FSM extraction had re-encoded the APB side's ``ctrl_sel`` as seven

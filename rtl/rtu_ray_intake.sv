@@ -56,15 +56,19 @@ module rtu_ray_intake #(
     end
   end
 
+  // Both entries take the port's data in every cycle that ray_ready is
+  // high and they could hold a ray taken then, whether or not one is
+  // offered: an entry's data counts only with its valid bit. So ray_valid
+  // reaches the valid bits alone, not the 272 bits of each entry.
   always_ff @(posedge clk) begin
     if (head_free && skid_valid)
       ray_out <= skid_data;
-    else if (head_free && accept)
+    else if (head_free && ray_ready)
       ray_out <= ray_data;
   end
 
   always_ff @(posedge clk) begin
-    if (accept && !(head_free && !skid_valid))
+    if (ray_ready && !(skid_valid && !head_free))
       skid_data <= ray_data;
   end
 

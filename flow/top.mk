@@ -89,7 +89,7 @@ $(TOP_DIR)/keys/global_route.key: $(TOP_DIR)/keys/cts.key FORCE
 $(TOP_DIR)/keys/detail_route.key: $(TOP_DIR)/keys/global_route.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl,$(TOP_SETTINGS) TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION))
 $(TOP_DIR)/keys/eco.key: $(TOP_DIR)/keys/detail_route.key FORCE
-	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
+	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
 $(TOP_DIR)/keys/final.key: $(TOP_DIR)/keys/eco.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl,$(TOP_SETTINGS))
 
@@ -114,7 +114,7 @@ $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/keys/global_route.key | $(TOP_DIR)/4
 $(TOP_DIR)/5_2_detail_route.odb: $(TOP_DIR)/keys/detail_route.key | $(TOP_DIR)/5_1_global_route.odb
 	$(call top_stage,detail_route,$(TOP_SCRIPTS)/detail_route.tcl)
 $(TOP_DIR)/5_3_eco.tcl: $(TOP_DIR)/keys/eco.key | $(TOP_DIR)/5_2_detail_route.odb
-	$(call top_stage,eco,$(ROUTE_SCRIPTS)/eco.tcl)
+	$(call top_stage,eco,$(TOP_SCRIPTS)/eco.tcl)
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/keys/final.key | $(TOP_DIR)/5_3_eco.tcl
 	$(call top_stage,final,$(ROUTE_SCRIPTS)/final.tcl)
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb

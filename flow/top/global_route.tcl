@@ -112,11 +112,13 @@ balance_clock_leaves clk $::env(LANE_LIB) 0.5 20 25 BUFx4_ASAP7_75t_L 4 6 estima
 # nets edited since the last estimate) with the router in incremental mode,
 # and again after the mode was closed and the routes estimated. The
 # estimator keeps its list of edited nets across an estimate on global
-# routes, so the estimate on placement comes first.
+# routes, so the estimate on placement comes first. With a slew margin of
+# 25%, top-16's sign-off still found 23 pins over the limit (worst 391 ps,
+# 1.6 times the 240 ps aimed at), so the margin is 40%.
 global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 estimate_on_routes

@@ -6,12 +6,14 @@
 # allows, taking a cell there as slow_factor times its delay at FF. The hold buffers
 # are on the flow's dont-use list, which keeps them from the resizer.
 
-# Puts count delay cells in series in front of a cell input.
+# Puts count delay cells in series in front of a cell input and returns
+# their names, the cell next to the input first.
 proc hold_chain {iterm master count} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] - x y
   set load $iterm
+  set names {}
   for {set i 0} {$i < $count} {incr i} {
     set index [incr ::hold_index]
     set cell [odb::dbInst_create $block $master hold_delay_$index]
@@ -23,7 +25,9 @@ proc hold_chain {iterm master count} {
     [$cell findITerm Y] connect $wire
     [$cell findITerm A] connect $net
     set load [$cell findITerm A]
+    lappend names [$cell getName]
   }
+  return $names
 }
 
 # Returns {inputs cells paths}: the cell inputs that took a chain, the cells
@@ -72,7 +76,7 @@ proc fix_hold_round {margin cell_delay slow_factor setup_reserve master max_chai
         break
       }
     }
-    if {$best eq "NULL"} {
+    if {$best eq "NULL" || [dict exists $::hold_refused [hold_pin_name $best]]} {
       continue
     }
     set count [expr {min($max_chain, int(ceil(min($need, $best_room) / $cell_delay)))}]
@@ -82,12 +86,61 @@ proc fix_hold_round {margin cell_delay slow_factor setup_reserve master max_chai
   }
   set cells 0
   dict for {iterm count} $fixes {
-    hold_chain $iterm [[ord::get_db] findMaster $master] $count
+    dict lappend ::hold_chains [hold_pin_name $iterm] \
+      {*}[hold_chain $iterm [[ord::get_db] findMaster $master] $count]
     incr cells $count
   }
   return [list [dict size $fixes] $cells [llength $paths]]
 }
 
+proc hold_pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# SETUP CHECK OF THE CHAINS
+# A chain is counted at a light load, but its cells are legalized where
+# there is room, may drive a longer wire than counted, and a round puts
+# thousands in at once. On top-17's trial global route (early lane views)
+# chains at the shell port's register inputs left setup at -252 ps. So once
+# a round is timed on the routes, a chained input whose setup slack at the
+# slow corner has fallen below zero gives back cells, the one next to the
+# input first, as many as the deficit counts, and takes no chain again.
+# Returns the number of cells removed.
+proc trim_hold_chains {cell_delay slow_factor} {
+  set block [ord::get_db_block]
+  set removed 0
+  dict for {name cells} $::hold_chains {
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack >= 0} {
+      continue
+    }
+    set count [expr {min([llength $cells], int(ceil(-$slack / ($cell_delay * $slow_factor))))}]
+    foreach cell [lrange $cells 0 [expr {$count - 1}]] {
+      set inst [$block findInst $cell]
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+    }
+    dict set ::hold_chains $name [lrange $cells $count end]
+    dict set ::hold_refused $name 1
+  }
+  return $removed
+}
+
+set ::hold_chains [dict create]
+set ::hold_refused [dict create]
 set ::hold_index 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^hold_delay_(\d+)$} [$inst getName] -> index]} {

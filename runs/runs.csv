@@ -87,3 +87,14 @@ top-16,2026-12-21,e256c63,rtu_top,detail_route,,,,,4,,,"12320 1594 994 72 49 48 
 top-16,2026-12-21,e256c63,rtu_top,eco,-0.0455,-6.678,-0.0067,,4,,,"extracted: -0.1146 (TNS -22.11 ns) before; 2077 cells to SLVT and 35 kept for hold; 315 endpoints left within 5 ps"
 top-16,2026-12-21,e256c63,rtu_top,final,-0.0455,-6.678,-0.0067,,4,262351,,"outline check passes; SLVT top 11.5% block 14.6%"
 top-16,2026-12-21,e256c63,rtu_top,signoff,-0.0317,-2.903,-0.0050,,,,,"--only parasitics,corners,slack,electrical: pass parasitics corners; slack open (setup 222 of 21546 endpoints; hold -3.6 ps SS 8 endpoints, -0.7 TT 1, -5.0 FF 4); electrical open (23 slew pins at SS, worst 391 ps); scan flush passes"
+lane-11,2026-12-21,a50e1ab,rtu_lane,detail_place,-0.0476,-23.20,-0.0026,,,11584,,"make lane THREADS=10 on a new machine with an empty build folder (lane-10's flow and inputs, unchanged since de3774b); identical to lane-10"
+lane-11,2026-12-21,a50e1ab,rtu_lane,cts,-0.0021,-0.0224,0.0094,,,12421,,identical to lane-10; 1734 s
+lane-11,2026-12-21,a50e1ab,rtu_lane,global_route,-0.0615,-46.74,0.0098,,,12474,,identical to lane-10; 373 s
+lane-11,2026-12-21,a50e1ab,rtu_lane,detail_route,,,,,0,12474,,"18638 1975 1234 25 4 4 0 violations as lane-10; 6077 s on 10 threads beside other runs (lane-10: 5043 s alone)"
+lane-11,2026-12-21,a50e1ab,rtu_lane,eco,0.0050,0.0,0.0028,,0,12474,,threshold swap: 2799 cells to SLVT and 9 kept for hold as lane-10
+top-17e,2026-12-21,6590f5b,rtu_top,place,-0.0548,-0.145,,,,260339,,"trial on views written from lane-11's global-route database without parasitics; worst cand_ready into lane_stall[0] and [1]"
+top-17e,2026-12-21,6590f5b,rtu_top,cts,-0.0861,-5.725,-0.2032,,,260751,,"ray_valid into u_ray_intake.ray_ready, clocked 106 ps before the port budget's reference pin; 488 s on 5 threads"
+top-17e,2026-12-21,6590f5b,rtu_top,global_route,-0.2520,-40.85,-0.0117,,,262405,,"slew margin 40%; shell_data into u_shell_loader.load_data behind hold chains legalized 33 um from their inputs; 15023 hold cells; 1489 s; with margin 25% (same tree): -0.2674 and -43.12 ns"
+top-17e,2026-12-21,6590f5b,rtu_top,global_route,-0.2438,-30.31,-0.0117,,,262381,,"with trim_hold_chains as in 96a8ab4 but without its per-round legalization: 232 chain cells given back where setup failed"
+top-17,2026-12-21,7072e87,rtu_top,place,-0.0533,-0.156,,,,260356,,"ideal clocks, SS; on lane-11's views; the top synthesized with the ray intake's new enables; 884 s on 12 threads"
+top-17,2026-12-21,7072e87,rtu_top,cts,-0.1507,-23.74,-0.2746,,,260770,,"worst scan_out[4] in the functional mode (-150.7), then u_issue.stall into u_ray_intake.ray_out (-109.3); 295 balance buffers; 403 s"

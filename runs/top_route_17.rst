@@ -1,0 +1,123 @@
+Lane-11 and top-17: a rebuild on a new machine, the ray intake and the hold chains
+===================================================================================
+
+This record covers one working day on a machine whose build folder started
+empty, so both levels were rebuilt from the committed files: lane-11 (the
+lane's flow and inputs as for lane-10), a trial of the top on early lane
+views, and top-17. Times are wall-clock times on 15 cores shared between
+the runs named.
+
+Lane-11: lane-10 rebuilt
+------------------------
+
+``make lane THREADS=10`` from commit a50e1ab, whose lane flow, RTL and
+constraints are those of lane-10 (commit de3774b). Every stage gave
+lane-10's figures (``runs/runs.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - TNS (ns)
+     - hold (ps)
+     - area (um2)
+   * - detailed placement, ideal clocks
+     - -47.6
+     - -23.20
+     - -2.6
+     - 11,584
+   * - clock tree (1,734 s)
+     - -2.1
+     - -0.02
+     - +9.4
+     - 12,421
+   * - global route (373 s)
+     - -61.5
+     - -46.74
+     - +9.8
+     - 12,474
+   * - detailed route (6,077 s, 10 threads beside other runs)
+     - 18,638 1,975 1,234 25 4 4 0 violations, as lane-10
+     -
+     -
+     -
+   * - threshold-swap ECO, extracted
+     - +5.0
+     - 0.0
+     - +2.8
+     - 12,474
+
+The ECO swapped the same 2,799 cells and kept the same 9 for hold. The
+lane's sign-off figures of lane-10 (``runs/lane_signoff.rst``) therefore
+stand for lane-11; its sign-off was not run again except where this record
+says so.
+
+The ray intake's data enables
+-----------------------------
+
+Top-16's sign-off missed setup by 31.7 ps on 222 endpoints, all from
+``ray_valid`` into the skid buffer's data registers, whose load enable
+followed the port through ``accept`` (``runs/top_route_14.rst``, Top-16).
+Commit 9158671 lets both entries of the intake take ``ray_data`` in every
+cycle that ``ray_ready`` is high and they could hold a ray taken then, since
+an entry's data is read only with its valid bit (``doc/plan.rst``, RTL
+freeze). At the top, ``signoff run --only lock,design,bench,mutants,coverage``
+passed (bench 16 of 16, the same mutant survivors 16 and 23), and so did the
+early sign-off of the new synthesis and the four-state reset check (17
+signals known; its self-test fails as it should). The top's synthesis now
+has 112 clock gates, the intake's entries being gated again, and 4,599.2
+um2 of cells (4,750.8 with the entries ungated).
+
+Trial: the top on the lane's global-route views
+-----------------------------------------------
+
+While the lane was routed, the top was taken to its global route on views
+written from lane-11's global-route database without parasitics
+(``LANE_VIEW_DB``, ``LANE_VIEW_SPEF`` empty; ``build/rtu_top_early``, five
+threads). These views are early, so the figures judge the flow, not the
+top.
+
+- Placement, ideal clocks: -54.8 ps (TNS -0.145 ns), against the aim of
+  -53 ps; top-15 read -65.8 ps on the final views. The worst paths are
+  ``cand_ready`` into the far stall registers ``lane_stall[0]`` and ``[1]``.
+- Clock tree: setup -86.1 ps, ``ray_valid`` into ``u_ray_intake.ray_ready``,
+  whose clock reaches it 106 ps before the reference pin of the port
+  budget: the input delay counts from that pin's late arrival and the
+  register's early one, and 5% derates on a tree of about 900 ps cost
+  about 90 ps (the tree pads the hub with a chain of 20 delay buffers to
+  match the lanes' registers). The skid buffer's registers no longer
+  appear among the worst paths.
+- Global route with a slew margin of 40%: setup -252.0 ps (TNS -40.85 ns),
+  hold -11.7 ps; with 25% (top-16's margin, the same tree): -267.4 ps
+  (TNS -43.12 ns). The margin is not the cause. The worst paths are the
+  shell port into ``u_shell_loader.load_data``, through hold chains of two
+  to four HB4xp67 whose cells stand about 33 um from the input that they
+  delay (legalized only after the last round, where the rows next to the
+  shell pins are full), so that the last cell drives a long wire (16.7 fF,
+  195 ps at SS).
+
+``trim_hold_chains`` (``flow/top/hold_fix.tcl``) takes cells back, after
+each timed round, from any chained input that fails setup on the routes,
+as many as its deficit counts, and refuses that input later. On the trial's
+tree it gave back 232 cells and took TNS from -40.85 to -30.31 ns; setup
+still read -243.8 ps behind a chain legalized 33 um from its input
+(``build/rtu_top_trim``). Commit 96a8ab4 also legalized each round's chains
+before timing them; with that, the timer crashed (signal 11 in the
+required-time search) at the first query after the legalization, on the
+trial and on top-17's first global route, so commit 7072e87 legalizes the
+chains after the last round again, as the trial without it had run.
+
+Top-17
+------
+
+Top-17 is the flow of commit 7072e87 on lane-11's views, with the top
+synthesized after the ray intake's change (12 threads):
+
+- Placement, ideal clocks: -53.3 ps (TNS -0.156 ns), 0.3 ps short of the
+  -53 ps aim (top-15: -65.8 ps).
+- Clock tree, placement parasitics: setup -150.7 ps (TNS -23.74 ns), hold
+  -274.6 ps. The worst is ``scan_out[4]`` in the functional mode, behind
+  eleven wire buffers from ``u_sort.record_exit[199]``; then
+  ``u_issue.stall`` into ``u_ray_intake.ray_out`` (-109.3 ps) and the
+  clock gates of the broadcast (-102.4 ps). Top-15's tree read -87.8 ps.

@@ -18,12 +18,25 @@ The picture is the routed top of run top-15 (`flow/top/picture.tcl` on `6_final.
 
 The design is **not signed off**. RTL, testbench and constraints are complete,
 and the RTL is frozen at commit cfdaf3b (`doc/plan.rst`, RTL freeze, which
-lists the three later changes and their reasons). The outline grew by
+lists the four later changes and their reasons; the latest, commit 9158671,
+takes `ray_valid` out of the ray intake's data enables after top-16's
+sign-off missed setup there). The outline grew by
 1.4 x 1.1 um after the freeze, so that the lanes' pins lie on the top's
 tracks (`doc/plan.rst`, Physical plan). The lane
 is built by the committed flow to GDS with its abstract and timing views (run
 lane-10), and `signoff run` reads it as OPEN: 25 checks pass, and its size
 is open (`runs/lane_signoff.rst`, fourth run; figures in `runs/signoff.csv`).
+
+On a new machine whose build folder started empty, `make lane` rebuilt
+lane-10 as lane-11 with the same figures at every stage (`runs/runs.csv`,
+`runs/top_route_17.rst`). Top-17, the flow of commit 7072e87 on lane-11's
+views with the ray intake's change, was placed at -53.3 ps with ideal
+clocks (the aim is -53 ps) and has its clock tree (-150.7 ps on placement
+parasitics); its routing and sign-off were running when this was written,
+and no figure below comes from it unless named. The global-route stage now
+takes hold-chain cells back where a chain leaves setup failing
+(`trim_hold_chains`), and the ECO stage swaps drivers of nets near the slew
+limit to SLVT (`flow/top/eco.tcl`); neither has yet reached a routed top.
 
 The top is routed to GDS with its views by the flow of commit 9f82bbc (run
 top-15, `runs/top_route_14.rst`): after extraction and the threshold-swap
@@ -65,9 +78,9 @@ the run named.
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
 | first-candidate latency | at most 64 cycles | 58 | testbench `latency`, sign-off of lane-10 |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 34,011 | synthesis of lane-10 and of the top at 9f82bbc (1,006 registers behind the handshake inputs ungated); lane size open |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 32,708 (4,599.2 um2) | synthesis of lane-10 (and lane-11, the same netlist) and of the top at 9158671; lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
-| top setup slack at placement | within 5% of the period (-53 ps) | -65.8 ps (top-12: -12.9 ps) | top-15, ideal clocks, SS |
+| top setup slack at placement | within 5% of the period (-53 ps) | -53.3 ps (top-15: -65.8 ps, top-12: -12.9 ps) | top-17, ideal clocks, SS |
 | top slack after the tree | met at SS and FF | setup -87.8 ps, hold -168.0 ps | top-15, placement parasitics |
 | top slack, routed | met at SS and FF | setup -31.7 ps at SS (222 of 21,546 endpoints, -2.90 ns in all); hold -3.6 ps at SS, -0.7 ps at TT, -5.0 ps at FF (8, 1 and 4 endpoints); top-15: -31.6 ps and -24.2 ps; top-12: -102.3 ps and -149.2 ps | sign-off of top-16 and top-15 (`--only` runs, SPEF of sign-off's own extraction) |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 |
@@ -85,17 +98,17 @@ the run named.
 What is open:
 
 - The top's timing. Sign-off reads top-16 at setup -31.7 ps (222
-  endpoints, all `ray_valid` into the skid buffer's multiplexers) and hold
+  endpoints, all `ray_valid` into the skid buffer's multiplexers, which
+  commit 9158671 takes out of those enables) and hold
   -5.0 ps (13 endpoints inside the hub over three corners). The tree is about 1 ns deep, since it pads the hub to
   the lanes' pins plus the lane's own tree (300 ps), so with 5% OCV
   registers on separate branches lose up to 100 ps to the derate alone.
   The port budgets count from the hub registers' mean arrival, and
   registers clocked early lose the difference: the ray intake's skid
   buffer is clocked 107 ps before that mean at SS (top-15's tree).
-- The top's placement misses its aim: -65.8 ps with ideal clocks (top-15),
-  against -53 ps (top-12: -12.9 ps). The placement stage prints no path;
-  after the tree the worst is `ray_valid` into the multiplexers that now
-  hold the skid buffer's enable.
+- The top's placement misses its aim by 0.3 ps: -53.3 ps with ideal
+  clocks (top-17), against -53 ps (top-15: -65.8 ps). The worst paths run
+  from `cand_ready` into the far stall registers (top-17's trial).
 - Top-15's detailed route leaves 8 markers (four places, each reported
   twice) of M6 spacing where `shell_data[242]` and `shell_data[317]` pass
   the notch's obstruction; top-12 left 4 of the same kind at

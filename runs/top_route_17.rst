@@ -121,3 +121,12 @@ synthesized after the ray intake's change (12 threads):
   eleven wire buffers from ``u_sort.record_exit[199]``; then
   ``u_issue.stall`` into ``u_ray_intake.ray_out`` (-109.3 ps) and the
   clock gates of the broadcast (-102.4 ps). Top-15's tree read -87.8 ps.
+- Global route (1,495 s): three hold rounds put 14,157, 352 and 102
+  cells at 9,825, 265 and 73 inputs, and the trim gave back 35, 32 and 3
+  where a chain left setup failing. Setup -116.6 ps (TNS -40.34 ns), hold
+  -31.9 ps. The worst setup is ``ray_valid`` into ``u_ray_intake.ray_ready``
+  (the admission state, not the entries), then
+  ``u_ray_setup.u_reciprocal.y[5]`` into ``u_ray_store.shear_of``
+  (-91.5 ps). The worst hold is ``u_ray_store.tmin[5][10]`` into
+  ``u_bcast.bcast_tmin[10]``, on an input that gave its chain back. Top-16
+  read -90.6 ps, -37.99 ns and -7.2 ps here.

@@ -99,3 +99,6 @@ top-17e,2026-12-21,6590f5b,rtu_top,global_route,-0.2438,-30.31,-0.0117,,,262381,
 top-17,2026-12-21,7072e87,rtu_top,place,-0.0533,-0.156,,,,260356,,"ideal clocks, SS; on lane-11's views; the top synthesized with the ray intake's new enables; 884 s on 12 threads"
 top-17,2026-12-21,7072e87,rtu_top,cts,-0.1507,-23.74,-0.2746,,,260770,,"worst scan_out[4] in the functional mode (-150.7), then u_issue.stall into u_ray_intake.ray_out (-109.3); 295 balance buffers; 403 s"
 top-17,2026-12-21,7072e87,rtu_top,global_route,-0.1166,-40.34,-0.0319,0,,262404,,"hold chains 14157 352 102 cells at 9825 265 73 inputs; 35 32 3 cells given back for setup; worst ray_valid into u_ray_intake.ray_ready; 1495 s on 12 threads"
+top-17,2026-12-21,7072e87,rtu_top,detail_route,,,,,0,,,"12790 1613 946 49 28 25 0 violations (7 passes); 3521 s on 12 threads"
+top-17,2026-12-21,7072e87,rtu_top,eco,-0.0921,-2.035,-0.0286,,0,,,"extracted: -0.1302 (TNS -8.93 ns) before; 1285 cells to SLVT for setup and 18 kept for hold; 958 slew drivers to SLVT; worst shell_valid into u_shell_loader.load_data; 1566 lane pins over 320 ps (up to 962 ps), 2 cell pins"
+top-17,2026-12-21,7072e87,rtu_top,final,-0.0921,-2.035,-0.0286,,0,262404,,"filled, extracted, products written; 315 s"

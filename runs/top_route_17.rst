@@ -130,3 +130,26 @@ synthesized after the ray intake's change (12 threads):
   (-91.5 ps). The worst hold is ``u_ray_store.tmin[5][10]`` into
   ``u_bcast.bcast_tmin[10]``, on an input that gave its chain back. Top-16
   read -90.6 ps, -37.99 ns and -7.2 ps here.
+- Detailed route (3,521 s on 12 threads): 12,790 1,613 946 49 28 25 0
+  violations, so seven passes and no marker left (top-16 stopped at 4
+  markers at the notch after 16 passes).
+- ECO on the extracted routes (145 s): setup -130.2 ps (TNS -8.93 ns)
+  before the swaps; 1,285 cells to SLVT for setup (18 kept for hold) and
+  958 drivers of nets within 10% of the slew limit, none undone for hold;
+  then setup -92.1 ps (TNS -2.04 ns) and hold -28.6 ps. The worst setup is
+  now ``shell_valid`` into ``u_shell_loader.load_data``: the port's enable
+  reaches the loader's 378 data registers through a buffer tree of four
+  levels (BUFx3 to BUFx24, fanouts 31 to 61), the same shape as the ray
+  intake's before commit 9158671, into registers clocked at 768 ps against
+  the reference pin's 907 ps. The worst hold is ``u_ray_store.tmin[5][10]``
+  into ``u_bcast.bcast_tmin[10]`` (-28.6 ps) and its neighbours, inputs that
+  gave their chains back at the global route. Top-16's ECO read -45.5 ps,
+  -6.68 ns and -6.7 ps.
+- Slew after the ECO, by the flow's own extraction: two cell pins over the
+  320 ps limit (``place32579/A`` 355 ps, ``place32814/A`` 325 ps), and 1,566
+  lane input pins, up to 962 ps on ``bcast_origin[73]`` of lanes 0 and 1.
+  The lane's views set no max_transition, so neither the flow's repair nor,
+  it seems, sign-off's electrical check holds a lane pin to a limit. That
+  net (``net31805``) runs 294 um from ``place31805`` (BUFx5) to the north
+  arm on M3 (153 um) and M4 (123 um), with 48.8 fF of wire and 318 ps of
+  wire delay at SS.

@@ -10,9 +10,9 @@ tiles (`rtu_lane`), each of which tests one shell against a broadcast ray every
 five cycles in a 19-bit floating-point format. The target is ASAP7 at
 937.5 MHz in an L-shaped outline.
 
-![Top of run top-15 after detailed routing: 12 lanes, hub in column 2 above the candidate pins, L1 notch to the north-east, the hub-to-lane trunks on M6 (blue) along the channel between rows 0 and 1](runs/top_floorplan.png)
+![Top of run top-17 after detailed routing: 12 lanes, hub in column 2 of rows 0 and 1 above the candidate pins, L notch to the north-east, the hub-to-lane trunks on M6 (blue) along the channel between rows 0 and 1](runs/top_floorplan.png)
 
-The picture is the routed top of run top-15 (`flow/top/picture.tcl` on `6_final.odb`, halved). The trunks to both arms run on M6 (blue) over the lanes beside the channel between rows 0 and 1, and to the north arm on M7 (pink) over lane 1.
+The picture is the routed top of run top-17 (`flow/top/picture.tcl` on `6_final.odb`, halved). The trunks to both arms run on M6 (blue) over the lanes beside the channel between rows 0 and 1, and to the north arm on M7 (pink) over lane 1; the empty slots west of the north arm hold top logic, whose nets to the north lanes run on M3 and M4 (green and yellow).
 
 ## Status
 

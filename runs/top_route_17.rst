@@ -153,3 +153,47 @@ synthesized after the ray intake's change (12 threads):
   net (``net31805``) runs 294 um from ``place31805`` (BUFx5) to the north
   arm on M3 (153 um) and M4 (123 um), with 48.8 fF of wire and 318 ps of
   wire delay at SS.
+
+Sign-off of top-17
+------------------
+
+``signoff run signoff/rtu_top.toml --only ...`` in four runs side by side,
+each with its own ``--out``, on top-17's GDS and final database, with a
+40 GB swap file added to the machine (``build/signoff_top17_*``):
+
+- Logic and layout (``size,structure,equiv,rtl,placement,macros,grid,
+  crossings,antenna -j 3``): PASS size (2 of 2), equiv (6 of 6), structure
+  (7 of 7), rtl (7 of 7; 38 of 29,364 compare points rest on 20,000 random
+  cycles), grid (7 of 7), placement (4 of 4), crossings (9 of 9) and
+  macros (7 of 7); antenna N/A (the kit has no antenna rules). Figures:
+  32,696 synthesized cells, 8,287 um2 of the top's own cells.
+- LVS (``--only lvs -j 2``): PASS, 7 of 7, in 3,373 s. Top-13's attempts
+  were killed at 31.6 GB; this one's process held up to 24.9 GB resident
+  while the machine, with the other runs, used up to 15 GB of swap. So the pending row
+  ``rtu_top:lvs`` is removed. The lane is traced to its pins and not
+  checked inside, as sign-off states.
+- Gate-level simulation and power (``gatesim,power,ir -j 3``): PASS gatesim
+  (24 of 24) and power (4 of 4).
+- Timing (``parasitics,corners,slack,electrical,sdc,constrained,exceptions
+  -j 6``, 4,205 s): PASS parasitics (3 of 3) and corners (11 of 11).
+  Slack is open at setup -89.6 ps at SS in the functional mode
+  (``shell_valid`` into ``u_shell_loader.load_data[14]``, 95 of 21,561
+  endpoints, -1.77 ns in all; the shift mode meets setup) and hold -28.9 ps
+  at FF (69 endpoints) and -17.8 ps at TT (16) in both modes, while SS meets
+  hold; the worst hold is ``u_ray_store.tmin[5][10]`` into
+  ``u_bcast.bcast_tmin[10]``. Electrical is open at 2 pins over the slew
+  limit at SS (``place32579/A`` 355 ps, ``place32814/A`` 325 ps) and 1 at TT
+  and FF; capacitance passes.
+
+Against top-16, top-17 trades setup (-89.6 against -31.7 ps, though over
+fewer endpoints and less TNS: -1.77 against -2.90 ns) and hold (-28.9
+against -5.0 ps) for slew (2 pins against 23) and a clean detailed route.
+The setup limiter moved from the ray port to the shell port, whose
+loader has the same structure as the intake had; the hold misses are the
+inputs that the trim left short.
+
+Own checks on top-17: the outline check passes; SLVT is 9.4% of the top's
+own cells (5,504 of 58,699) and 14.6% of the block (196,040 of
+1,347,295), with the lanes at 14.8%; the scan flush passes with 7,684 scan
+flops of the hub on two chains and the lanes' chains as segments of the
+other four (10 reset-synchronizer flops exempt).

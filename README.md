@@ -28,50 +28,49 @@ lane-10), and `signoff run` reads it as OPEN: 25 checks pass, and its size
 is open (`runs/lane_signoff.rst`, fourth run; figures in `runs/signoff.csv`).
 
 On a new machine whose build folder started empty, `make lane` rebuilt
-lane-10 as lane-11 with the same figures at every stage (`runs/runs.csv`,
-`runs/top_route_17.rst`). Top-17, the flow of commit 7072e87 on lane-11's
-views with the ray intake's change, was placed at -53.3 ps with ideal
-clocks (the aim is -53 ps) and has its clock tree (-150.7 ps on placement
-parasitics); its routing and sign-off were running when this was written,
-and no figure below comes from it unless named. The global-route stage now
-takes hold-chain cells back where a chain leaves setup failing
-(`trim_hold_chains`), and the ECO stage swaps drivers of nets near the slew
-limit to SLVT (`flow/top/eco.tcl`); neither has yet reached a routed top.
+lane-10 as lane-11 with the same figures at every stage, and `make top`
+built top-17 (the flow of commit 7072e87 on lane-11's views, with the ray
+intake's change) to GDS and views (`runs/top_route_17.rst`,
+`runs/runs.csv`). Top-17 is the top as the committed files build it now:
 
-The top is routed to GDS with its views by the flow of commit 9f82bbc (run
-top-15, `runs/top_route_14.rst`): after extraction and the threshold-swap
-ECO, setup is -36.4 ps (TNS -1.54 ns) and hold -24.2 ps, and the detailed
-router leaves 8 markers of M6 spacing at four places where two shell-port
-nets pass the notch. Top-14 was the first top placed on the views of the
-lane as built (lane-10): top-12 and top-13 were placed on lane-8's views,
-whose input pins carry a quarter less load, which is why sign-off found
-slews that the flow had not seen. Top-15 also repairs slew and capacitance
-on the global routes, puts its hold chains where setup allows, and leaves
-the registers behind the handshake inputs ungated. Commit e256c63
-repairs hold on the global routes to 25 ps at both corners instead of 5 ps
-at FF (`flow/top/global_route.tcl`); its run, top-16, is sign-off's best
-top: setup -31.7 ps at SS (222 endpoints) and hold -5.0 ps at worst
-(13 endpoints over three corners), against top-15's -31.6 ps and
--24.2 ps, with 4 router markers at the notch and 23 pins over the slew
-limit at SS. Its own ECO stage had read setup -45.5 ps and hold -6.7 ps.
+- placement -53.3 ps with ideal clocks (the aim is -53 ps); global route
+  -116.6 ps and hold -31.9 ps with no overflow; the detailed router leaves
+  no marker (top-16: 4 at the notch); after extraction and the ECO's
+  threshold swaps (for setup, and now for slew) setup -92.1 ps and hold
+  -28.6 ps by the flow's own timing.
+- Sign-off (`--only` runs, each with its own `--out`): PASS size,
+  structure, equiv, rtl, grid, placement, macros, crossings (9 of 9),
+  gatesim (24 of 24), power, parasitics, corners and **LVS** (7 of 7, the
+  first at the top: it finished with a 40 GB swap file added to the
+  machine; top-13's attempts were killed). Slack is open at setup -89.6 ps
+  at SS (95 endpoints, `shell_valid` into the shell loader's data
+  registers) and hold -28.9 ps at FF (69 endpoints, inputs whose hold
+  chains the global route gave back), electrical at 2 pins over the slew
+  limit (worst 355 ps). IR, sdc, constrained and exceptions were running
+  when this was written; clocks was not run (it had run for hours without
+  finishing on top-13, and was stopped here to leave memory to the timing
+  runs); DRC was not tried; routing: see below.
+- Own checks: outline passes, SLVT 9.4% of the top's own cells and 14.6%
+  of the block, scan flush passes (`scripts/check_outline.tcl`,
+  `scripts/check_targets.tcl`, `scripts/scan_flush.py` on top-17).
 
-Sign-off of the top: the full run on top-13 passed lock, design, bench,
-coverage, size, structure, equiv, gatesim (24 of 24), mutants, rtl and
-crossings (9 of 9), and `--only` runs passed grid, placement and macros.
-DRC, routing and LVS cannot run at the top on this 47 GB machine: each
-reads the layout into one process that the kernel killed at 31.6 to
-43.8 GB, and they stand in `signoff/pending` with reasons that start with
-`tool:` (below). On top-15 an `--only` run passed size, structure, equiv,
-rtl, parasitics and corners; on top-16 one passed parasitics and corners.
-Slack is open at setup -31.7 ps and hold -5.0 ps (top-16), and electrical
-at 23 pins over the slew limit (capacitance now passes), both in
-`signoff/pending`. Gatesim, crossings, grid, placement, macros, power, IR
-and the timing audits (clocks, sdc, constrained, exceptions) have no
-figure for top-15 or top-16, and top-16 none for size, structure, equiv
-or rtl (its synthesized netlist is top-15's; its final netlist, with more
-hold buffers, was not compared). Figures name their run in `runs/runs.csv`; the lane's
-figures below come from commit de3774b's flow (lane-10), the others from
-the run named.
+Against top-16, top-17 trades setup (-89.6 against -31.7 ps, on fewer
+endpoints and less TNS) and hold (-28.9 against -5.0 ps) for slew (2 pins
+against 23) and a clean detailed route. Top-16's figures below come from
+its own runs, whose build is gone with the old machine; rebuilding it
+would need commit e256c63's flow and RTL.
+
+The earlier tops: top-15 (flow 9f82bbc, `runs/top_route_14.rst`) read
+setup -31.6 ps and hold -24.2 ps at sign-off with 8 router markers at the
+notch; top-14 was the first top placed on the views of the lane as built
+(top-12 and top-13 were placed on lane-8's lighter views, which is why
+sign-off found slews that the flow had not seen); top-16 (flow e256c63,
+hold repaired to 25 ps at both corners) read setup -31.7 ps, hold -5.0 ps
+and 23 slew pins. The full sign-off run on top-13 passed lock, design,
+bench, coverage, size, structure, equiv, gatesim, mutants, rtl and
+crossings. Figures name their run in `runs/runs.csv`; the lane's figures
+below come from commit de3774b's flow (lane-10, rebuilt as lane-11), the
+others from the run named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,46 +80,55 @@ the run named.
 | cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 32,708 (4,599.2 um2) | synthesis of lane-10 (and lane-11, the same netlist) and of the top at 9158671; lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
 | top setup slack at placement | within 5% of the period (-53 ps) | -53.3 ps (top-15: -65.8 ps, top-12: -12.9 ps) | top-17, ideal clocks, SS |
-| top slack after the tree | met at SS and FF | setup -87.8 ps, hold -168.0 ps | top-15, placement parasitics |
-| top slack, routed | met at SS and FF | setup -31.7 ps at SS (222 of 21,546 endpoints, -2.90 ns in all); hold -3.6 ps at SS, -0.7 ps at TT, -5.0 ps at FF (8, 1 and 4 endpoints); top-15: -31.6 ps and -24.2 ps; top-12: -102.3 ps and -149.2 ps | sign-off of top-16 and top-15 (`--only` runs, SPEF of sign-off's own extraction) |
+| top slack after the tree | met at SS and FF | setup -150.7 ps, hold -274.6 ps (top-15: -87.8 ps, -168.0 ps) | top-17, placement parasitics |
+| top slack, routed | met at SS and FF | setup -89.6 ps at SS (95 of 21,561 endpoints, -1.77 ns in all); hold -28.9 ps at FF (69 endpoints) and -17.8 ps at TT (16), SS meets; top-16: -31.7 ps and -5.0 ps; top-15: -31.6 ps and -24.2 ps | sign-off of top-17 (`--only` run, SPEF of sign-off's own extraction) |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 |
 | lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 |
 | lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10, `scripts/check_targets.tcl` |
-| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-15, `scripts/check_outline.tcl` |
+| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-17, `scripts/check_outline.tcl` |
 | channels | at most 12 um | 8.208 um between columns, 8.910 um between rows | top-12 floorplan |
-| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 12.7% (6,330 of 49,884); block 14.7% (196,866 of 1,338,480) | lane-10 and top-15, `scripts/check_targets.tcl` |
+| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 9.4% (5,504 of 58,699); block 14.6% (196,040 of 1,347,295) | lane-11 and top-17, `scripts/check_targets.tcl` |
 | clock skew | at most 100 ps across the hierarchy | 254.2 ps at SS and 169.1 ps at FF across the hierarchy; lane alone 53.9 ps (latency 322 ps) | flat timing of top-15 and lane-10; sign-off of lane-10 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top not run | sign-off of lane-10 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top: the run had not reported when this was written | sign-off of lane-10; sign-off of top-17 |
 | lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, top-12, top-13, top-15 and top-16, `scripts/scan_flush.py` |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, lane-11, top-12, top-13, top-15, top-16 and top-17, `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top's timing. Sign-off reads top-16 at setup -31.7 ps (222
-  endpoints, all `ray_valid` into the skid buffer's multiplexers, which
-  commit 9158671 takes out of those enables) and hold
-  -5.0 ps (13 endpoints inside the hub over three corners). The tree is about 1 ns deep, since it pads the hub to
-  the lanes' pins plus the lane's own tree (300 ps), so with 5% OCV
-  registers on separate branches lose up to 100 ps to the derate alone.
-  The port budgets count from the hub registers' mean arrival, and
-  registers clocked early lose the difference: the ray intake's skid
-  buffer is clocked 107 ps before that mean at SS (top-15's tree).
+- The top's timing. Sign-off reads top-17 at setup -89.6 ps (95
+  endpoints, `shell_valid` into the shell loader's 378 data registers,
+  whose load enable follows the port through a four-level buffer tree, as
+  the ray intake's did before commit 9158671) and hold -28.9 ps at FF (69
+  endpoints, `u_ray_store` into `u_bcast`, inputs whose hold chains the
+  global route gave back for setup). The tree is about 0.9 ns deep, since
+  it pads the hub to the lanes' pins plus the lane's own tree (300 ps), so
+  with 5% OCV a register on a port path loses up to 90 ps to the derate:
+  the loader's registers are clocked 136 ps before the port budget's
+  reference pin at SS. The loader's enables can be treated as the
+  intake's were (a report now gives the reason), and a shallower tree
+  would help every port path.
+- Hold chains at the top are counted at a light load but legalized where
+  rows have room: on the trial global route, chains stood 33 um from the
+  inputs that they delay near the shell pins. Legalizing each round
+  before timing it crashed the timer (signal 11, twice), so the flow
+  legalizes after the last round and trims chains that leave setup
+  failing, which leaves those inputs short of hold.
+- Nets from the top into lane pins are not held to a slew limit: the
+  lane's views set no max_transition, so neither the flow's repair nor, it
+  seems, sign-off's electrical check sees them. After top-17's ECO the
+  flow's own extraction reads 1,566 lane pins over 320 ps, up to 962 ps on
+  `bcast_origin[73]` of lanes 0 and 1 (a 294 um net on M3 and M4).
 - The top's placement misses its aim by 0.3 ps: -53.3 ps with ideal
   clocks (top-17), against -53 ps (top-15: -65.8 ps). The worst paths run
   from `cand_ready` into the far stall registers (top-17's trial).
-- Top-15's detailed route leaves 8 markers (four places, each reported
-  twice) of M6 spacing where `shell_data[242]` and `shell_data[317]` pass
-  the notch's obstruction; top-12 left 4 of the same kind at
-  `load_data[255]`, and top-13 none.
-- DRC, routing and LVS of the top: `signoff` reads the top's layout into
-  one process that the kernel killed at 43.8 GB (DRC, cutting windows),
-  41.2 GB (routing) and 31.6 GB (LVS, with a detailed route beside it) on
-  this 47 GB machine (top-13). They stand in `signoff/pending` with
-  reasons that start with `tool:`. The detailed router's own check (8
-  markers on top-15, 0 on top-13) and the lane's DRC and LVS at its own
-  sign-off stand in for DRC and routing; nothing of ours stands in for the
-  top's LVS.
+- DRC of the top: `signoff` cuts the top's GDS into windows in one process
+  that the kernel killed at 43.8 GB (top-13); not tried on top-17. It
+  stands in `signoff/pending` with a reason that starts with `tool:`. The
+  detailed router's own check (0 markers on top-17) and the lane's DRC at
+  its own sign-off stand in. LVS of the top passes on top-17 with a 40 GB
+  swap file on the machine; the routing check was running with it when
+  this was written.
 - The lane's input buffers stand up to 100 um from their pins (lane-10's
   `input434` for `load_data[4]`), so its timing view gives 124 of 544 pins
   over 10 fF and up to 22.6 fF. Placing the port buffers at the pins

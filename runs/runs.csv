@@ -102,3 +102,4 @@ top-17,2026-12-21,7072e87,rtu_top,global_route,-0.1166,-40.34,-0.0319,0,,262404,
 top-17,2026-12-21,7072e87,rtu_top,detail_route,,,,,0,,,"12790 1613 946 49 28 25 0 violations (7 passes); 3521 s on 12 threads"
 top-17,2026-12-21,7072e87,rtu_top,eco,-0.0921,-2.035,-0.0286,,0,,,"extracted: -0.1302 (TNS -8.93 ns) before; 1285 cells to SLVT for setup and 18 kept for hold; 958 slew drivers to SLVT; worst shell_valid into u_shell_loader.load_data; 1566 lane pins over 320 ps (up to 962 ps), 2 cell pins"
 top-17,2026-12-21,7072e87,rtu_top,final,-0.0921,-2.035,-0.0286,,0,262404,,"filled, extracted, products written; 315 s"
+top-17,2026-12-21,7072e87,rtu_top,signoff,-0.0896,-1.767,-0.0289,,0,,,"--only runs: pass size structure equiv rtl grid placement macros crossings gatesim power parasitics corners lvs (7 of 7, with a 40 GB swap file); slack open (setup 95 of 21561 endpoints, shell_valid into the loader; hold -28.9 ps FF 69 endpoints, -17.8 ps TT 16, SS meets); electrical open (2 slew pins at SS, worst 355 ps); outline, SLVT (top 9.4%, block 14.6%) and scan flush pass"

@@ -136,7 +136,8 @@ What is open:
 - Top-12 and top-13 were placed on lane-8's views, whose pins carry less
   load than lane-10's; their sign-off figures (slack, electrical) are
   for a top built against views other than those it is judged with.
-- Flat timing on routed data (`make flat-timing` with `FLAT_DIR`,
+- Flat timing on routed data, last run on top-15 (not on top-16 or
+  top-17) (`make flat-timing` with `FLAT_DIR`,
   `FLAT_TOP_NETLIST` and the top's SPEFs set to top-15's sign-off run,
   and lane-10's; `build/flat_timing15/summary.txt`): the broadcast misses
   setup at SS by 49.2 ps into lanes 8 and 9 and 30.8 ps into lanes 10 and
@@ -202,6 +203,10 @@ Icarus Verilog, OpenSTA (`sta`), KLayout and Python 3.
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the lane and then the top, and our own checks |
 | `make own-checks` | four-state reset simulation, utilization and SLVT share, scan flush at both levels, outline and channels, flat timing, each with its bad-input test |
 | `python3 model/gen_cases.py --lanes 12` | regenerates the test vectors in `tests/cases` |
+
+On a machine of 47 GB, sign-off's LVS at the top finished only with a
+swap file beside the memory (40 GB, `fallocate`, `mkswap`, `swapon`); its
+process held up to 24.9 GB resident with other runs beside it.
 
 `build/` holds every generated file and is not committed. Runs use the thread
 count of `THREADS` (6 unless set), and the records name the count where it

@@ -635,6 +635,17 @@ failing test, and is listed here with that reason.
   ``ray_valid`` now reaches only the valid bits and the admission state.
   An entry's data is read only with its valid bit set, so the ports behave
   as before (by that reasoning, not by a proof); the bench passes.
+- Commit after 5c9a363: the shell loader's load-bus registers (data, lane
+  select, beat, slot and shell ID) take the port in every cycle that
+  ``shell_ready`` is high, whether or not ``shell_valid`` offers a beat.
+  Sign-off of run top-17 missed setup by 89.6 ps at SS on 95 endpoints,
+  all from ``shell_valid`` into the loader's 378 load-bus registers through
+  the ``accept`` term (``runs/top_route_17.rst``, section Sign-off of
+  top-17). The lanes and the shell-ID table use these registers only with
+  ``load_valid``, which still follows ``accept``. The slot is now picked by
+  ``pass_open`` in place of ``pass_start``, which agree for every taken
+  beat because a second beat comes only with a pass open (assertion
+  ``a_second_open``); the bench passes.
 
 The top's synthesis runs with ``-nofsm`` since commit 7d99e35 (no RTL
 change). FSM extraction had re-encoded the APB side's ``ctrl_sel`` as seven

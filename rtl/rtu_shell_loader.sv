@@ -284,15 +284,22 @@ module rtu_shell_loader #(
       load_valid <= accept;
   end
 
+  // These registers take the port's beat in every cycle that shell_ready is
+  // high, whether or not shell_valid offers one: the lanes and the shell-ID
+  // table use them only with load_valid. So shell_valid reaches load_valid
+  // alone, not the load bus's data. A second beat comes only with a pass
+  // open, so pass_open picks the slot as pass_start did for a taken beat.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (shell_ready) begin
       load_beat <= second_beat;
       load_data <= shell_data[rtu_pkg::LOAD_W-1:0];
       load_sel  <= second_beat ? lane_now : lane_pick;
-      load_slot <= pass_start ? slot_pick : slot_now;
+      load_slot <= pass_open ? slot_now : slot_pick;
       load_id   <= shell_data[rtu_pkg::LOAD_W +: rtu_pkg::SHELL_ID_W];
     end
   end
+
+  a_second_open: assert property (@(posedge clk) disable iff (rst) !second_beat || pass_open);
 
   // SHELL-ID TABLE
   logic [rtu_pkg::SHELL_ID_W-1:0] shell_id [SLOTS][NUM_LANES];

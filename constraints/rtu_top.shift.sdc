@@ -22,6 +22,9 @@ set_case_analysis 1 [get_ports scan_en]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The lanes' timing views carry no slew limit on their pins, so the cells'
+# 320 ps limit at SS is set for the whole design.
+set_max_transition 320 [current_design]
 
 # CLOCK CROSSINGS
 # The tester runs both clocks without a fixed phase. Every chain stays in one

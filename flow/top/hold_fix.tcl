@@ -39,7 +39,10 @@ proc hold_chain {iterm master count} {
 # left 789 register inputs short of hold with no setup slack to give. So
 # each short path takes its chain at the last cell input along it whose
 # setup slack allows the whole chain, and at the one with the most room
-# where none does.
+# where none does. An input that gave its chain back for setup is passed
+# over, so the path takes its chain further up. On top-17 the inputs that
+# were refused kept the worst hold misses (u_ray_store into u_bcast, -28.9 ps
+# at FF at sign-off).
 proc fix_hold_round {margin cell_delay slow_factor setup_reserve master max_chain} {
   set paths [find_timing_paths -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $margin]
@@ -64,7 +67,7 @@ proc fix_hold_round {margin cell_delay slow_factor setup_reserve master max_chai
     set best_room -1e30
     foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} {
+      if {$iterm eq "NULL" || [dict exists $::hold_refused [hold_pin_name $iterm]]} {
         continue
       }
       set room [expr {([get_property $pin slack_max] - $setup_reserve) / $slow_factor}]
@@ -76,7 +79,7 @@ proc fix_hold_round {margin cell_delay slow_factor setup_reserve master max_chai
         break
       }
     }
-    if {$best eq "NULL" || [dict exists $::hold_refused [hold_pin_name $best]]} {
+    if {$best eq "NULL"} {
       continue
     }
     set count [expr {min($max_chain, int(ceil(min($need, $best_room) / $cell_delay)))}]

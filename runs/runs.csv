@@ -103,3 +103,13 @@ top-17,2026-12-21,7072e87,rtu_top,detail_route,,,,,0,,,"12790 1613 946 49 28 25 
 top-17,2026-12-21,7072e87,rtu_top,eco,-0.0921,-2.035,-0.0286,,0,,,"extracted: -0.1302 (TNS -8.93 ns) before; 1285 cells to SLVT for setup and 18 kept for hold; 958 slew drivers to SLVT; worst shell_valid into u_shell_loader.load_data; 1566 lane pins over 320 ps (up to 962 ps), 2 cell pins"
 top-17,2026-12-21,7072e87,rtu_top,final,-0.0921,-2.035,-0.0286,,0,262404,,"filled, extracted, products written; 315 s"
 top-17,2026-12-21,7072e87,rtu_top,signoff,-0.0896,-1.767,-0.0289,,0,,,"--only runs: pass size structure equiv rtl grid placement macros crossings gatesim power parasitics corners lvs (7 of 7, with a 40 GB swap file); slack open (setup 95 of 21561 endpoints, shell_valid into the loader; hold -28.9 ps FF 69 endpoints, -17.8 ps TT 16, SS meets); electrical open (2 slew pins at SS, worst 355 ps); outline, SLVT (top 9.4%, block 14.6%) and scan flush pass"
+lane-12,2026-12-21,0759c56,rtu_lane,detail_route,,,,,0,12474,,"make lane THREADS=10 on a new machine with an empty build folder; every stage as lane-11 (place -47.6, tree -2.1, global route -61.5, router 18638 1975 1234 25 4 4 0); cts 730 s, global route 186 s, detail route 2052 s on a faster machine"
+lane-12,2026-12-21,0759c56,rtu_lane,eco,0.0050,0.0,0.0028,,0,12474,,threshold swap: 2799 cells to SLVT and 9 kept for hold as lane-11
+lane-12,2026-12-21,0759c56,rtu_lane,signoff,0.0050,,0.0001,,0,,,"full run, -j 3, 2,834 s: SIGNOFF OPEN, 26 checks pass (lvs, drc, routing, clocks, ir, gatesim, slack +5.0 ps setup and +0.085 ps hold, electrical, power 27.1 mW); size open at 95,539 cells against 81,000"
+top-18,2026-12-21,0759c56,rtu_top,synth,,,,,,4567.2,32174,the shell loader's load-bus registers no longer behind shell_valid (bb40ed0)
+top-18,2026-12-21,0759c56,rtu_top,place,-0.0761,-0.223,,,,260385,,"ideal clocks, SS; the design held to a 320 ps slew limit; worst u_shell_loader.load_data into the bad-shell event register, then cand_ready into lane_stall[0] and [1]; 345 s on 12 threads"
+top-18,2026-12-21,0759c56,rtu_top,cts,-0.0884,-4.726,-0.1827,,,260804,,worst u_issue.stall into the ray intake's head entry; 172 s
+top-18,2026-12-21,0759c56,rtu_top,global_route,,,,0,,,,"stopped: OpenROAD crashed (signal 11, ORD-2018) at the first timing query after the first round of hold chains; tries in runs/top_route_18.rst"
+top-18x,2026-12-22,0759c56,rtu_top,place,-0.0609,-0.131,,,,260274,,"top-18 without the design's slew limit (constraints of bb40ed0), to test whether it caused the crash; ideal clocks"
+top-18x,2026-12-22,0759c56,rtu_top,cts,-0.1016,-1.233,-0.2209,,,260681,,worst ray_valid into u_ray_intake.ray_ready; 159 s
+top-18x,2026-12-22,0759c56,rtu_top,global_route,,,,0,,,,"stopped by the same crash (signal 11) after the first round of hold chains; the slew limit is not the cause"

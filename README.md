@@ -18,20 +18,27 @@ The picture is the routed top of run top-17 (`flow/top/picture.tcl` on `6_final.
 
 The design is **not signed off**. RTL, testbench and constraints are complete,
 and the RTL is frozen at commit cfdaf3b (`doc/plan.rst`, RTL freeze, which
-lists the four later changes and their reasons; the latest, commit 9158671,
-takes `ray_valid` out of the ray intake's data enables after top-16's
-sign-off missed setup there). The outline grew by
+lists the five later changes and their reasons; the latest, commit bb40ed0,
+takes `shell_valid` out of the shell loader's load-bus enables after
+top-17's sign-off missed setup there). The outline grew by
 1.4 x 1.1 um after the freeze, so that the lanes' pins lie on the top's
 tracks (`doc/plan.rst`, Physical plan). The lane
-is built by the committed flow to GDS with its abstract and timing views (run
-lane-10), and `signoff run` reads it as OPEN: 25 checks pass, and its size
-is open (`runs/lane_signoff.rst`, fourth run; figures in `runs/signoff.csv`).
+is built by the committed flow to GDS with its abstract and timing views
+(run lane-12, with the same figures as lane-10 and lane-11 at every stage),
+and a full `signoff run` on it reads OPEN: 26 checks pass, and its size is
+open (`runs/top_route_18.rst`; lane-10's runs in `runs/lane_signoff.rst`
+and `runs/signoff.csv`).
 
-On a new machine whose build folder started empty, `make lane` rebuilt
-lane-10 as lane-11 with the same figures at every stage, and `make top`
-built top-17 (the flow of commit 7072e87 on lane-11's views, with the ray
-intake's change) to GDS and views (`runs/top_route_17.rst`,
-`runs/runs.csv`). Top-17 is the top as the committed files build it now:
+**The top does not build from the committed files at present.** With the
+shell loader's change, `make top` stops in its global-route stage:
+OpenROAD crashes (signal 11 in the timer's required-time search,
+`ORD-2018 Pin is not ITerm or BTerm or modITerm`) at the first timing
+query after the first round of hold chains, single-threaded as well, and
+with or without the design's new slew limit (runs top-18 and top-18x,
+`runs/top_route_18.rst`). The cause is not known. The last routed top is
+top-17 (the flow of commit 7072e87 on lane-11's views, the RTL before
+commit bb40ed0), built and judged on an earlier machine whose build is
+gone (`runs/top_route_17.rst`, `runs/runs.csv`). Its figures:
 
 - placement -53.3 ps with ideal clocks (the aim is -53 ps); global route
   -116.6 ps and hold -31.9 ps with no overflow; the detailed router leaves
@@ -46,10 +53,10 @@ intake's change) to GDS and views (`runs/top_route_17.rst`,
   at SS (95 endpoints, `shell_valid` into the shell loader's data
   registers) and hold -28.9 ps at FF (69 endpoints, inputs whose hold
   chains the global route gave back), electrical at 2 pins over the slew
-  limit (worst 355 ps). IR, sdc, constrained and exceptions were running
-  when this was written; clocks was not run (it had run for hours without
-  finishing on top-13, and was stopped here to leave memory to the timing
-  runs); DRC was not tried; routing: see below.
+  limit (worst 355 ps). IR, sdc, constrained, exceptions and routing
+  were still running when the earlier machine stopped, and never
+  reported; clocks was not run (it had run for hours without finishing on
+  top-13); DRC was not tried.
 - Own checks: outline passes, SLVT 9.4% of the top's own cells and 14.6%
   of the block, scan flush passes (`scripts/check_outline.tcl`,
   `scripts/check_targets.tcl`, `scripts/scan_flush.py` on top-17).
@@ -77,26 +84,34 @@ others from the run named.
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
 | first-candidate latency | at most 64 cycles | 58 | testbench `latency`, sign-off of lane-10 |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 32,708 (4,599.2 um2) | synthesis of lane-10 (and lane-11, the same netlist) and of the top at 9158671; lane size open |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 32,174 (4,567.2 um2) | synthesis of lane-10 (and lane-11 and lane-12, the same netlist) and of the top at bb40ed0; lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
 | top setup slack at placement | within 5% of the period (-53 ps) | -53.3 ps (top-15: -65.8 ps, top-12: -12.9 ps) | top-17, ideal clocks, SS |
 | top slack after the tree | met at SS and FF | setup -150.7 ps, hold -274.6 ps (top-15: -87.8 ps, -168.0 ps) | top-17, placement parasitics |
 | top slack, routed | met at SS and FF | setup -89.6 ps at SS (95 of 21,561 endpoints, -1.77 ns in all); hold -28.9 ps at FF (69 endpoints) and -17.8 ps at TT (16), SS meets; top-16: -31.7 ps and -5.0 ps; top-15: -31.6 ps and -24.2 ps | sign-off of top-17 (`--only` run, SPEF of sign-off's own extraction) |
-| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 |
-| lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 |
+| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 and of lane-12 |
+| lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 and of lane-12 |
 | lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10, `scripts/check_targets.tcl` |
 | outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-17, `scripts/check_outline.tcl` |
 | channels | at most 12 um | 8.208 um between columns, 8.910 um between rows | top-12 floorplan |
 | SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 9.4% (5,504 of 58,699); block 14.6% (196,040 of 1,347,295) | lane-11 and top-17, `scripts/check_targets.tcl` |
 | clock skew | at most 100 ps across the hierarchy | 254.2 ps at SS and 169.1 ps at FF across the hierarchy; lane alone 53.9 ps (latency 322 ps) | flat timing of top-15 and lane-10; sign-off of lane-10 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top: the run had not reported when this was written | sign-off of lane-10; sign-off of top-17 |
-| lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top: not reported (top-17's run was cut off with its machine) | sign-off of lane-10 |
+| lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 and of lane-12 |
 | scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, lane-11, top-12, top-13, top-15, top-16 and top-17, `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top's timing. Sign-off reads top-17 at setup -89.6 ps (95
+- The top's global-route stage crashes OpenROAD since the shell loader's
+  change (runs top-18 and top-18x, `runs/top_route_18.rst`), so the top
+  has no routed database on the frozen RTL as it now stands. A database
+  written after the first round of hold chains timed normally when read
+  into a new session, but a hold stage of its own crashed at its first
+  slack query; a session that routed that stage's input and queried the
+  same slacks did not. A smaller reproduction, or a hold repair that keeps
+  clear of whatever the timer trips on, is the next step.
+- The top's timing. Sign-off reads top-17 at setup -89.6 ps (95 Sign-off reads top-17 at setup -89.6 ps (95
   endpoints, `shell_valid` into the shell loader's 378 data registers,
   whose load enable follows the port through a four-level buffer tree, as
   the ray intake's did before commit 9158671) and hold -28.9 ps at FF (69
@@ -105,20 +120,26 @@ What is open:
   it pads the hub to the lanes' pins plus the lane's own tree (300 ps), so
   with 5% OCV a register on a port path loses up to 90 ps to the derate:
   the loader's registers are clocked 136 ps before the port budget's
-  reference pin at SS. The loader's enables can be treated as the
-  intake's were (a report now gives the reason), and a shallower tree
-  would help every port path.
+  reference pin at SS. Commit bb40ed0 treats the loader's enables as the
+  intake's were, untried on a routed top, and a shallower tree would help
+  every port path. Top-18's placement (-76.1 ps) shows the next paths:
+  the load bus into the bad-shell event register and `cand_ready` into
+  the far stall registers.
 - Hold chains at the top are counted at a light load but legalized where
   rows have room: on the trial global route, chains stood 33 um from the
   inputs that they delay near the shell pins. Legalizing each round
   before timing it crashed the timer (signal 11, twice), so the flow
   legalizes after the last round and trims chains that leave setup
-  failing, which leaves those inputs short of hold.
-- Nets from the top into lane pins are not held to a slew limit: the
-  lane's views set no max_transition, so neither the flow's repair nor, it
-  seems, sign-off's electrical check sees them. After top-17's ECO the
-  flow's own extraction reads 1,566 lane pins over 320 ps, up to 962 ps on
-  `bcast_origin[73]` of lanes 0 and 1 (a 294 um net on M3 and M4).
+  failing, which leaves those inputs short of hold. Since commit 0759c56
+  a path whose input gave its chain back takes one further up, untried
+  on a routed top.
+- Nets from the top into lane pins were not held to a slew limit, since
+  the lane's views set no max_transition: after top-17's ECO the flow's
+  own extraction read 1,566 lane pins over 320 ps, up to 962 ps on
+  `bcast_origin[73]` of lanes 0 and 1 (a 294 um net on M3 and M4). The
+  top's constraints set a 320 ps limit on the design since commit
+  0759c56, so that repair and sign-off's electrical check see those pins;
+  no routed top has been built with it yet.
 - The top's placement misses its aim by 0.3 ps: -53.3 ps with ideal
   clocks (top-17), against -53 ps (top-15: -65.8 ps). The worst paths run
   from `cand_ready` into the far stall registers (top-17's trial).

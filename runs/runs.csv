@@ -113,3 +113,4 @@ top-18,2026-12-21,0759c56,rtu_top,global_route,,,,0,,,,"stopped: OpenROAD crashe
 top-18x,2026-12-22,0759c56,rtu_top,place,-0.0609,-0.131,,,,260274,,"top-18 without the design's slew limit (constraints of bb40ed0), to test whether it caused the crash; ideal clocks"
 top-18x,2026-12-22,0759c56,rtu_top,cts,-0.1016,-1.233,-0.2209,,,260681,,worst ray_valid into u_ray_intake.ray_ready; 159 s
 top-18x,2026-12-22,0759c56,rtu_top,global_route,,,,0,,,,"stopped by the same crash (signal 11) after the first round of hold chains; the slew limit is not the cause"
+top-17r,2026-12-22,7072e87,rtu_top,global_route,-0.1166,-40.34,-0.0319,0,,,,"top-17 rebuilt to global route on this machine from commit 7072e87 (its RTL and flow) on lane-12's views: placement -53.27 ps and the hold rounds (14157 352 102 cells) as top-17, no crash; so the crash follows top-18's netlist"

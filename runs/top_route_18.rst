@@ -101,3 +101,26 @@ tree -101.6 ps (``ray_valid`` into ``u_ray_intake.ray_ready``) and hold
 -220.9 ps, and the global-route stage crashed in the same way after its
 first round of chains. So the limit is not the cause, and it stays in the
 constraints.
+
+Top-17 rebuilt
+--------------
+
+To tell the machine from the netlist, commit 7072e87 (top-17's RTL and
+flow) was built on this machine on lane-12's views, in a folder of its
+own, as far as global route. Every figure repeats top-17's: placement
+-53.27 ps (TNS -0.156 ns), the hold rounds 14,157, 352 and 102 cells with
+35, 32 and 3 given back, and global route -116.6 ps (TNS -40.34 ns) with
+hold -31.9 ps. It did not crash. So the crash follows top-18's netlist,
+not this machine or its tools. One clue: round 1 of top-18 found 18,300
+hold paths within 25 ps against top-17's 9,865.
+
+What is open
+------------
+
+- No routed top exists on the current RTL. The top's sign-off rows keep
+  top-17's figures, and whether commit bb40ed0 closes the setup miss at
+  the shell port is untried on a routed top.
+- The crash needs a smaller reproduction, or a hold repair that avoids
+  it. The databases of both tries were on this machine only.
+- The top's DRC and routing checks (rows that start with ``tool:``) were
+  not tried again, since there was no routed top to give them.

@@ -35,7 +35,10 @@ OpenROAD crashes (signal 11 in the timer's required-time search,
 `ORD-2018 Pin is not ITerm or BTerm or modITerm`) at the first timing
 query after the first round of hold chains, single-threaded as well, and
 with or without the design's new slew limit (runs top-18 and top-18x,
-`runs/top_route_18.rst`). The cause is not known. The last routed top is
+`runs/top_route_18.rst`). The cause is not known, but it follows the
+netlist: commit 7072e87 (top-17's RTL and flow), built on the same machine
+and lane views, repeated top-17's figures through the global route without
+a crash (run top-17r). The last routed top is
 top-17 (the flow of commit 7072e87 on lane-11's views, the RTL before
 commit bb40ed0), built and judged on an earlier machine whose build is
 gone (`runs/top_route_17.rst`, `runs/runs.csv`). Its figures:

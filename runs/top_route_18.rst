@@ -114,6 +114,15 @@ hold -31.9 ps. It did not crash. So the crash follows top-18's netlist,
 not this machine or its tools. One clue: round 1 of top-18 found 18,300
 hold paths within 25 ps against top-17's 9,865.
 
+OpenROAD's own hold repair (``repair_timing -hold -hold_margin 25
+-allow_setup_violations``) was also started on top-18's database after the
+slew repair (written by the first stage of the split flow, which was not
+kept), in a new session with the stand-ins read from the database.
+It found 9,202 endpoints with hold violations (worst -157.3 ps,
+``lane_stall[11]``'s scan input) and was still in its first iteration,
+legalizing, without a crash, when it was stopped after about 40 minutes.
+It is a possible way round the crash, at a cost in run time not yet known.
+
 What is open
 ------------
 

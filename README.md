@@ -112,8 +112,10 @@ What is open:
   written after the first round of hold chains timed normally when read
   into a new session, but a hold stage of its own crashed at its first
   slack query; a session that routed that stage's input and queried the
-  same slacks did not. A smaller reproduction, or a hold repair that keeps
-  clear of whatever the timer trips on, is the next step.
+  same slacks did not. OpenROAD's own hold repair ran 40 minutes on that
+  database without a crash (and without finishing). A smaller
+  reproduction, or a hold repair that keeps clear of whatever the timer
+  trips on, is the next step.
 - The top's timing. Sign-off reads top-17 at setup -89.6 ps (95 Sign-off reads top-17 at setup -89.6 ps (95
   endpoints, `shell_valid` into the shell loader's 378 data registers,
   whose load enable follows the port through a four-level buffer tree, as

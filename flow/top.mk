@@ -70,7 +70,7 @@ define top_stage
 endef
 
 # KEYS
-TOP_STAGES := floorplan scan_swap pdn place cts global_route detail_route eco final
+TOP_STAGES := floorplan scan_swap pdn place cts global_route hold detail_route eco final
 .PRECIOUS: $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/keys/$(stage).key)
 $(TOP_DIR)/keys/floorplan.key: FORCE
 	$(call content_key,$(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_SCRIPTS)/floorplan.tcl,)
@@ -85,8 +85,12 @@ TOP_ROUTE_COMMON := $(TOP_SDC) $(TOP_SCRIPTS)/open.tcl
 $(TOP_DIR)/keys/cts.key: $(TOP_DIR)/keys/place.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock_balance.tcl,$(TOP_SETTINGS))
 $(TOP_DIR)/keys/global_route.key: $(TOP_DIR)/keys/cts.key FORCE
-	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/hold_fix.tcl,$(TOP_SETTINGS))
-$(TOP_DIR)/keys/detail_route.key: $(TOP_DIR)/keys/global_route.key FORCE
+	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/routes.tcl \
+	  $(TOP_SCRIPTS)/clock_balance.tcl,$(TOP_SETTINGS))
+$(TOP_DIR)/keys/hold.key: $(TOP_DIR)/keys/global_route.key FORCE
+	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/hold.tcl $(TOP_SCRIPTS)/routes.tcl \
+	  $(TOP_SCRIPTS)/hold_fix.tcl,$(TOP_SETTINGS))
+$(TOP_DIR)/keys/detail_route.key: $(TOP_DIR)/keys/hold.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl,$(TOP_SETTINGS) TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION))
 $(TOP_DIR)/keys/eco.key: $(TOP_DIR)/keys/detail_route.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
@@ -109,8 +113,29 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/keys/place.key | $(TOP_DIR)/2_pdn.odb $(TOP_L
 	@grep -A2 '^Design area' $(TOP_DIR)/logs/place.log
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/keys/cts.key | $(TOP_DIR)/3_place.odb
 	$(call top_stage,cts,$(TOP_SCRIPTS)/cts.tcl)
-$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/keys/global_route.key | $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/5_0_global_route.odb: $(TOP_DIR)/keys/global_route.key | $(TOP_DIR)/4_cts.odb
 	$(call top_stage,global_route,$(TOP_SCRIPTS)/global_route.tcl)
+# The hold stage plans in sessions that time the routes and edits in
+# sessions that time nothing (flow/top/hold_fix.tcl): three rounds of
+# chains, a fourth that only gives cells back for setup, then the report.
+top_hold_step = HOLD_STEP=$(1) HOLD_ROUND=$(2) HOLD_CHAIN=$(3) $(TOP_ENV) $(OPENROAD) -exit -no_init \
+  -threads $(THREADS) -log $(TOP_DIR)/logs/hold_$(1)_$(2).log $(TOP_SCRIPTS)/hold.tcl \
+  > $(TOP_DIR)/logs/hold_$(1)_$(2).out 2>&1 || { tail -30 $(TOP_DIR)/logs/hold_$(1)_$(2).out; exit 1; }
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/keys/hold.key | $(TOP_DIR)/5_0_global_route.odb
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "rtu_top hold"
+	@start=$$(date +%s); rm -rf $(TOP_DIR)/hold; mkdir -p $(TOP_DIR)/hold; \
+	cp $(TOP_DIR)/5_0_global_route.odb $(TOP_DIR)/hold/current.odb; \
+	for round in 1 2 3 4; do \
+	  chain=$$([ $$round -lt 4 ] && echo 1 || echo 0); \
+	  $(call top_hold_step,plan,$$round,$$chain); \
+	  grep 'FLW-0040' $(TOP_DIR)/logs/hold_plan_$$round.log; \
+	  [ "$$(cat $(TOP_DIR)/hold/edits)" -gt 0 ] || break; \
+	  $(call top_hold_step,apply,$$round,$$chain); \
+	done; \
+	$(call top_hold_step,report,0,0); \
+	grep -E 'FLW-0042|^worst slack|^tns' $(TOP_DIR)/logs/hold_report_0.log; \
+	echo "rtu_top hold took $$(( $$(date +%s) - start )) s"
 $(TOP_DIR)/5_2_detail_route.odb: $(TOP_DIR)/keys/detail_route.key | $(TOP_DIR)/5_1_global_route.odb
 	$(call top_stage,detail_route,$(TOP_SCRIPTS)/detail_route.tcl)
 $(TOP_DIR)/5_3_eco.tcl: $(TOP_DIR)/keys/eco.key | $(TOP_DIR)/5_2_detail_route.odb

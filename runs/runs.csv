@@ -114,3 +114,12 @@ top-18x,2026-12-22,0759c56,rtu_top,place,-0.0609,-0.131,,,,260274,,"top-18 witho
 top-18x,2026-12-22,0759c56,rtu_top,cts,-0.1016,-1.233,-0.2209,,,260681,,worst ray_valid into u_ray_intake.ray_ready; 159 s
 top-18x,2026-12-22,0759c56,rtu_top,global_route,,,,0,,,,"stopped by the same crash (signal 11) after the first round of hold chains; the slew limit is not the cause"
 top-17r,2026-12-22,7072e87,rtu_top,global_route,-0.1166,-40.34,-0.0319,0,,,,"top-17 rebuilt to global route on this machine from commit 7072e87 (its RTL and flow) on lane-12's views: placement -53.27 ps and the hold rounds (14157 352 102 cells) as top-17, no crash; so the crash follows top-18's netlist"
+top-19,2026-12-22,e9406cd,rtu_top,place,-0.0761,-0.223,,,,260385,,"as top-18 (RTL bb40ed0, constraints 0759c56); 354 s on 12 threads"
+top-19,2026-12-22,e9406cd,rtu_top,cts,-0.0884,-4.726,-0.1827,,,,,"as top-18; 190 s"
+top-19,2026-12-22,e9406cd,rtu_top,global_route,,,,0,,,,"global-route stage ends after the slew repair (5_0_global_route.odb); 673 s"
+top-19,2026-12-22,e9406cd,rtu_top,hold,-0.2797,-21.99,-0.0156,0,,262418,,"hold stage in plan and apply sessions, no crash: rounds 13736 283 99 cells added, 0 295 90 26 given back; 13707 chain cells at 9520 inputs; worst u_shell_loader.load_data into far lanes' load_data pins; 1057 s"
+top-19,2026-12-22,e9406cd,rtu_top,detail_route,,,,,2,,,"12125 1612 963 84 55 55 2 (15 passes): 2 M6 spacing markers at the notch corner, shell_data[37] against the notch obstruction; 1536 s on 10 threads"
+top-19,2026-12-22,e9406cd,rtu_top,eco,-0.1469,-5.703,-0.0341,,2,,,"extracted -0.3194 (TNS -42.53 ns) before; 1973 cells to SLVT for setup, 35 kept for hold, 59 slew drivers to SLVT; worst load_data[249] (SDFHx1, 45 fF, 493 ps slew) into lane 3"
+top-19,2026-12-22,e9406cd,rtu_top,final,-0.1469,-5.706,-0.0341,,2,262418,,"filled, extracted, products and views written; 149 pins over the slew limit (load-bus register outputs and their loads); 182 s"
+top-19,2026-12-22,e9406cd,rtu_top,signoff,-0.1469,-5.881,-0.0298,,2,,,"--only runs (build/so19): pass size structure equiv rtl placement macros grid crossings gatesim power (341.56 mW) parasitics corners lvs (7 of 7) sdc constrained exceptions; slack open (setup 134 of 21569 endpoints, 117 the load bus into lane pins; hold -29.8 ps FF 35 endpoints, -22.5 TT, -18.1 SS); electrical fails (149 slew pins at SS, 1 capacitance pin); ir fails (VDD 15.08%, VSS 4.95%)"
+top-19e,2026-12-22,not kept,rtu_top,final,-0.1509,-1.805,-0.0256,,2,262437,,"placed ECO after top-19's ECO in a folder of its own: 42 registers to x4 and 187 hold cells, 475 nets routed again (2283 s on 4 threads); the final swap script turned the x4 flops back to x1 and the flops had moved from their inputs (shell_data[245] into load_data[245]); 203 slew pins; scripts not kept"

@@ -10,9 +10,9 @@ tiles (`rtu_lane`), each of which tests one shell against a broadcast ray every
 five cycles in a 19-bit floating-point format. The target is ASAP7 at
 937.5 MHz in an L-shaped outline.
 
-![Top of run top-17 after detailed routing: 12 lanes, hub in column 2 of rows 0 and 1 above the candidate pins, L notch to the north-east, the hub-to-lane trunks on M6 (blue) along the channel between rows 0 and 1](runs/top_floorplan.png)
+![Top of run top-19 after detailed routing: 12 lanes, hub in column 2 of rows 0 and 1 above the candidate pins, L notch to the north-east, the hub-to-lane trunks on M6 (blue) along the channel between rows 0 and 1](runs/top_floorplan.png)
 
-The picture is the routed top of run top-17 (`flow/top/picture.tcl` on `6_final.odb`, halved). The trunks to both arms run on M6 (blue) over the lanes beside the channel between rows 0 and 1, and to the north arm on M7 (pink) over lane 1; the empty slots west of the north arm hold top logic, whose nets to the north lanes run on M3 and M4 (green and yellow).
+The picture is the routed top of run top-19 (`make top-picture` with `TOP_PICTURE_DB` set to its `6_final.odb`, halved). The trunks to both arms run on M6 (blue) over the lanes beside the channel between rows 0 and 1, and to the north arm on M7 (pink) over lane 1; the empty slots west of the north arm hold top logic, whose nets to the north lanes run on M3 and M4 (green and yellow).
 
 ## Status
 
@@ -29,58 +29,77 @@ and a full `signoff run` on it reads OPEN: 26 checks pass, and its size is
 open (`runs/top_route_18.rst`; lane-10's runs in `runs/lane_signoff.rst`
 and `runs/signoff.csv`).
 
-**The top does not build from the committed files at present.** With the
-shell loader's change, `make top` stops in its global-route stage:
-OpenROAD crashes (signal 11 in the timer's required-time search,
-`ORD-2018 Pin is not ITerm or BTerm or modITerm`) at the first timing
-query after the first round of hold chains, single-threaded as well, and
-with or without the design's new slew limit (runs top-18 and top-18x,
-`runs/top_route_18.rst`). The cause is not known, but it follows the
-netlist: commit 7072e87 (top-17's RTL and flow), built on the same machine
-and lane views, repeated top-17's figures through the global route without
-a crash (run top-17r). The last routed top is
-top-17 (the flow of commit 7072e87 on lane-11's views, the RTL before
-commit bb40ed0), built and judged on an earlier machine whose build is
-gone (`runs/top_route_17.rst`, `runs/runs.csv`). Its figures:
+The top builds from the committed files again (run top-19, commit e9406cd,
+`runs/top_route_19.rst`). With the shell loader's change, OpenROAD had
+crashed in the timer whenever a session timed global routes after the
+netlist had been edited (runs top-18 and top-18x, `runs/top_route_18.rst`),
+so the hold chains are now planned in sessions that time the routes and
+put in by sessions that time nothing (`flow/top/hold.tcl`). Top-19's
+figures:
 
-- placement -53.3 ps with ideal clocks (the aim is -53 ps); global route
-  -116.6 ps and hold -31.9 ps with no overflow; the detailed router leaves
-  no marker (top-16: 4 at the notch); after extraction and the ECO's
-  threshold swaps (for setup, and now for slew) setup -92.1 ps and hold
-  -28.6 ps by the flow's own timing.
-- Sign-off (`--only` runs, each with its own `--out`): PASS size,
-  structure, equiv, rtl, grid, placement, macros, crossings (9 of 9),
-  gatesim (24 of 24), power, parasitics, corners and **LVS** (7 of 7, the
-  first at the top: it finished with a 40 GB swap file added to the
-  machine; top-13's attempts were killed). Slack is open at setup -89.6 ps
-  at SS (95 endpoints, `shell_valid` into the shell loader's data
-  registers) and hold -28.9 ps at FF (69 endpoints, inputs whose hold
-  chains the global route gave back), electrical at 2 pins over the slew
-  limit (worst 355 ps). IR, sdc, constrained, exceptions and routing
-  were still running when the earlier machine stopped, and never
-  reported; clocks was not run (it had run for hours without finishing on
-  top-13); DRC was not tried.
-- Own checks: outline passes, SLVT 9.4% of the top's own cells and 14.6%
-  of the block, scan flush passes (`scripts/check_outline.tcl`,
-  `scripts/check_targets.tcl`, `scripts/scan_flush.py` on top-17).
+- placement -76.1 ps with ideal clocks (the aim is -53 ps); the tree
+  -88.4 ps, hold -182.7 ps; global route with no overflow; after the hold
+  stage setup -279.7 ps and hold -15.6 ps on the global routes; the
+  detailed router leaves 2 markers (one place, `shell_data[37]` against
+  the notch's obstruction); after extraction and the ECO's threshold
+  swaps setup -146.9 ps and hold -34.1 ps by the flow's own timing.
+- Sign-off (`--only` runs, each with its own `--out`, `build/so19`):
+  PASS size, structure, equiv, rtl, placement, macros, grid, crossings
+  (9 of 9), gatesim (24 of 24), power (341.6 mW at TT on the workload,
+  each lane counted at its own 27.1 mW), parasitics, corners and LVS
+  (7 of 7). Slack is open: setup -146.9 ps at SS (134 of 21,569
+  endpoints, -5.88 ns in all; 117 are the load bus from the shell
+  loader's registers into the lanes' pins, worst into the far lanes 2,
+  3, 10 and 11), hold -29.8 ps at FF (35 endpoints, most inside the sort
+  network), -22.5 ps at TT and -18.1 ps at SS. Electrical fails: 149 pins
+  over the 320 ps slew limit at SS and one register output over its
+  capacitance limit, all on the load bus. IR fails: VDD 15.1% and VSS
+  4.9% against 2.5%, the VDD drop local to the row channel over lane 7.
+  The constraint checks pass: sdc (21 of 21), constrained (19 of 19) and
+  exceptions (3 of 3), the first figures for them at the top.
+- Not finished or not run on top-19: the routing check (a `tool:` row
+  since top-13, whose process the kernel killed at 41.2 GB) and the
+  clocks check (never finished at the top) were started on top-19 and
+  were still running when this was written, the routing check in tiles
+  and below 5 GB; DRC (a `tool:` row since top-13, killed at 43.8 GB) was
+  not started, since it would not have finished within this session.
+- Own checks on top-19: the outline check passes (aspect, notch, tiles,
+  pins, layers); SLVT is 10.6% of the top's own cells (6,227 of 58,568)
+  and 14.6% of the block (196,763 of 1,347,164); the scan flush passes
+  on all six chains (the lanes' 48 segments on four, the hub's 7,684 scan
+  flops on two, the reset synchronizers' 10 flops exempt)
+  (`make check-outline`, `make check-targets-top`, `make check-scan-top`,
+  each with `-o` on the final databases so that make rebuilt nothing).
+- Flat timing (`make flat-timing` with `FLAT_DIR=build/flat_timing19`,
+  `FLAT_TOP_NETLIST` and the top's SPEFs from the sign-off run
+  `build/so19/timing`, and lane-12's from its sign-off): the whole design
+  reads setup -174.2 ps at SS (the load bus into lane 3's
+  `u_buffer.shadow_low_bad`) and hold -129.9 ps at SS and -58.6 ps at FF
+  (into `u_sort.record_exit[46]`). From the hub into the lanes, the load
+  bus misses setup in lanes 2, 3, 4, 5, 8, 9, 10 and 11 (worst -174.2 ps)
+  and the broadcast in lanes 8 to 11 (worst -67.0 ps); the stall path
+  keeps +140.8 ps and hold into the lanes keeps +9.5 ps at FF. The
+  compute-domain skew across the hierarchy is 285.1 ps at SS and
+  171.9 ps at FF against 100 ps. 8,926 drivers have no parasitics or part
+  of them: a net that crosses a lane's edge keeps only its driver's side.
 
-Against top-16, top-17 trades setup (-89.6 against -31.7 ps, on fewer
-endpoints and less TNS) and hold (-28.9 against -5.0 ps) for slew (2 pins
-against 23) and a clean detailed route. Top-16's figures below come from
-its own runs, whose build is gone with the old machine; rebuilding it
-would need commit e256c63's flow and RTL.
+Against top-17 (the last top before the shell loader's change, built on an
+earlier machine whose build is gone; `runs/top_route_17.rst`), top-19 reads
+setup -146.9 against -89.6 ps, hold -29.8 against -28.9 ps and 149 slew
+pins against 2. The shell port is no longer the limiter; the load bus to
+the far lanes is, on register outputs whose routes carry over twice the
+wire that placement estimated.
 
-The earlier tops: top-15 (flow 9f82bbc, `runs/top_route_14.rst`) read
-setup -31.6 ps and hold -24.2 ps at sign-off with 8 router markers at the
-notch; top-14 was the first top placed on the views of the lane as built
-(top-12 and top-13 were placed on lane-8's lighter views, which is why
-sign-off found slews that the flow had not seen); top-16 (flow e256c63,
-hold repaired to 25 ps at both corners) read setup -31.7 ps, hold -5.0 ps
-and 23 slew pins. The full sign-off run on top-13 passed lock, design,
-bench, coverage, size, structure, equiv, gatesim, mutants, rtl and
+The earlier tops: top-16 (flow e256c63) read setup -31.7 ps, hold -5.0 ps
+and 23 slew pins; top-15 (flow 9f82bbc, `runs/top_route_14.rst`) setup
+-31.6 ps and hold -24.2 ps with 8 router markers at the notch; top-14 was
+the first top placed on the views of the lane as built (top-12 and top-13
+were placed on lane-8's lighter views, which is why sign-off found slews
+that the flow had not seen). The full sign-off run on top-13 passed lock,
+design, bench, coverage, size, structure, equiv, gatesim, mutants, rtl and
 crossings. Figures name their run in `runs/runs.csv`; the lane's figures
-below come from commit de3774b's flow (lane-10, rebuilt as lane-11), the
-others from the run named.
+below come from commit de3774b's flow (lane-10, rebuilt as lane-11 and
+lane-12), the others from the run named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,72 +108,71 @@ others from the run named.
 | first-candidate latency | at most 64 cycles | 58 | testbench `latency`, sign-off of lane-10 |
 | cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 32,174 (4,567.2 um2) | synthesis of lane-10 (and lane-11 and lane-12, the same netlist) and of the top at bb40ed0; lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
-| top setup slack at placement | within 5% of the period (-53 ps) | -53.3 ps (top-15: -65.8 ps, top-12: -12.9 ps) | top-17, ideal clocks, SS |
-| top slack after the tree | met at SS and FF | setup -150.7 ps, hold -274.6 ps (top-15: -87.8 ps, -168.0 ps) | top-17, placement parasitics |
-| top slack, routed | met at SS and FF | setup -89.6 ps at SS (95 of 21,561 endpoints, -1.77 ns in all); hold -28.9 ps at FF (69 endpoints) and -17.8 ps at TT (16), SS meets; top-16: -31.7 ps and -5.0 ps; top-15: -31.6 ps and -24.2 ps | sign-off of top-17 (`--only` run, SPEF of sign-off's own extraction) |
+| top setup slack at placement | within 5% of the period (-53 ps) | -76.1 ps (top-17: -53.3 ps, top-15: -65.8 ps) | top-19, ideal clocks, SS |
+| top slack after the tree | met at SS and FF | setup -88.4 ps, hold -182.7 ps (top-17: -150.7 ps, -274.6 ps) | top-19, placement parasitics |
+| top slack, routed | met at SS and FF | setup -146.9 ps at SS (134 of 21,569 endpoints, -5.88 ns in all); hold -29.8 ps at FF (35 endpoints), -22.5 ps at TT (8) and -18.1 ps at SS (4); top-17: -89.6 ps and -28.9 ps; top-16: -31.7 ps and -5.0 ps | sign-off of top-19 (`--only` run, SPEF of sign-off's own extraction) |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10 and of lane-12 |
 | lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10 and of lane-12 |
 | lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10, `scripts/check_targets.tcl` |
-| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-17, `scripts/check_outline.tcl` |
+| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-19, `scripts/check_outline.tcl` |
 | channels | at most 12 um | 8.208 um between columns, 8.910 um between rows | top-12 floorplan |
-| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 9.4% (5,504 of 58,699); block 14.6% (196,040 of 1,347,295) | lane-11 and top-17, `scripts/check_targets.tcl` |
-| clock skew | at most 100 ps across the hierarchy | 254.2 ps at SS and 169.1 ps at FF across the hierarchy; lane alone 53.9 ps (latency 322 ps) | flat timing of top-15 and lane-10; sign-off of lane-10 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top: not reported (top-17's run was cut off with its machine) | sign-off of lane-10 |
+| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 10.6% (6,227 of 58,568); block 14.6% (196,763 of 1,347,164) | lane-11 and top-19, `scripts/check_targets.tcl` |
+| clock skew | at most 100 ps across the hierarchy | 285.1 ps at SS and 171.9 ps at FF across the hierarchy (top-15: 254.2 and 169.1 ps); lane alone 53.9 ps (latency 322 ps) | flat timing of top-19 and lane-12; sign-off of lane-10 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top VDD 15.08% and VSS 4.95% (fails) | sign-off of lane-10; sign-off of top-19 |
 | lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10 and of lane-12 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, lane-11, top-12, top-13, top-15, top-16 and top-17, `scripts/scan_flush.py` |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10, lane-11, top-12, top-13, top-15, top-16, top-17 and top-19, `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top's global-route stage crashes OpenROAD since the shell loader's
-  change (runs top-18 and top-18x, `runs/top_route_18.rst`), so the top
-  has no routed database on the frozen RTL as it now stands. A database
-  written after the first round of hold chains timed normally when read
-  into a new session, but a hold stage of its own crashed at its first
-  slack query; a session that routed that stage's input and queried the
-  same slacks did not. OpenROAD's own hold repair ran 40 minutes on that
-  database without a crash (and without finishing). A smaller
-  reproduction, or a hold repair that keeps clear of whatever the timer
-  trips on, is the next step.
-- The top's timing. Sign-off reads top-17 at setup -89.6 ps (95 Sign-off reads top-17 at setup -89.6 ps (95
-  endpoints, `shell_valid` into the shell loader's 378 data registers,
-  whose load enable follows the port through a four-level buffer tree, as
-  the ray intake's did before commit 9158671) and hold -28.9 ps at FF (69
-  endpoints, `u_ray_store` into `u_bcast`, inputs whose hold chains the
-  global route gave back for setup). The tree is about 0.9 ns deep, since
-  it pads the hub to the lanes' pins plus the lane's own tree (300 ps), so
-  with 5% OCV a register on a port path loses up to 90 ps to the derate:
-  the loader's registers are clocked 136 ps before the port budget's
-  reference pin at SS. Commit bb40ed0 treats the loader's enables as the
-  intake's were, untried on a routed top, and a shallower tree would help
-  every port path. Top-18's placement (-76.1 ps) shows the next paths:
-  the load bus into the bad-shell event register and `cand_ready` into
-  the far stall registers.
-- Hold chains at the top are counted at a light load but legalized where
-  rows have room: on the trial global route, chains stood 33 um from the
-  inputs that they delay near the shell pins. Legalizing each round
-  before timing it crashed the timer (signal 11, twice), so the flow
-  legalizes after the last round and trims chains that leave setup
-  failing, which leaves those inputs short of hold. Since commit 0759c56
-  a path whose input gave its chain back takes one further up, untried
-  on a routed top.
-- Nets from the top into lane pins were not held to a slew limit, since
-  the lane's views set no max_transition: after top-17's ECO the flow's
-  own extraction read 1,566 lane pins over 320 ps, up to 962 ps on
-  `bcast_origin[73]` of lanes 0 and 1 (a 294 um net on M3 and M4). The
-  top's constraints set a 320 ps limit on the design since commit
-  0759c56, so that repair and sign-off's electrical check see those pins;
-  no routed top has been built with it yet.
-- The top's placement misses its aim by 0.3 ps: -53.3 ps with ideal
-  clocks (top-17), against -53 ps (top-15: -65.8 ps). The worst paths run
-  from `cand_ready` into the far stall registers (top-17's trial).
-- DRC of the top: `signoff` cuts the top's GDS into windows in one process
-  that the kernel killed at 43.8 GB (top-13); not tried on top-17. It
-  stands in `signoff/pending` with a reason that starts with `tool:`. The
-  detailed router's own check (0 markers on top-17) and the lane's DRC at
-  its own sign-off stand in. LVS of the top passes on top-17 with a 40 GB
-  swap file on the machine; the routing check was running with it when
-  this was written.
+- The top's timing (top-19). Setup misses by 146.9 ps at SS on the load
+  bus: the shell loader's SDFHx1 registers drive long nets to the lanes'
+  `load_data` pins, the worst 45 fF at a 493 ps slew on the extracted
+  routes where placement estimated 20 fF, and they are clocked about
+  430 ps after the lanes' clock pins, since the hub's tree pads its
+  registers to the lanes' pins plus the lane's own tree. A buffer at each
+  register's output is the next thing to try; a placed ECO that gave 42 of
+  them the x4 flop did worse (top-19e, not kept: the final stage's swap
+  script turned them back into x1 flops, and the larger flops were
+  legalized away from their inputs). Top-19's placement (-76.1 ps) shows
+  the load bus into the bad-shell event register and `cand_ready` into the
+  far stall registers as the next paths.
+- The top's hold: -29.8 ps at FF on 35 endpoints, most inside the sort
+  network. The hold stage gave back its chains at 378 inputs where they
+  left setup failing; whether these endpoints lie behind them was not
+  checked.
+- Slew and capacitance at the top: 149 pins over the 320 ps limit at SS
+  and one over its capacitance limit, all on the load-bus registers'
+  outputs and their loads. The slew repair runs on the global routes
+  before the hold chains; nothing repairs the nets that the hold stage
+  and the detailed routes lengthen, and the ECO's threshold swaps for slew
+  could not reach these.
+- IR drop at the top: VDD 15.08% (106 mV) and VSS 4.95% against 2.5%, the
+  first figure at the top. The VDD drop is local (1.8 mV on average): its
+  worst cells lie in the 8.9 um channel between lane rows 0 and 1 over
+  lane 7, where 67 of the clock tree's 212 delay buffers (BUFx12) stand.
+  The DEF shows VDD and VSS straps on M5 every 5.4 um over that channel
+  and a VDD strap on M8 within it; the cause of the local drop was not
+  found.
+- The top's placement misses its aim: -76.1 ps with ideal clocks (top-19),
+  against -53 ps (top-17: -53.3 ps).
+- The detailed router leaves 2 markers at the notch's inner corner
+  (`shell_data[37]` against the notch's obstruction on M6).
+- The OpenROAD crash is avoided, not understood: on top-18's netlist a
+  session that timed global routes after netlist edits crashed in the
+  timer (signal 11, ORD-2018), while top-17's netlist passed the same
+  steps (`runs/top_route_19.rst`). The hold stage keeps edits and timed
+  routes in separate sessions; the clock balance and the slew repair of
+  the global-route stage still edit and time in one session, and did not
+  crash on top-19.
+- DRC and the routing check at the top stand in `signoff/pending` with
+  reasons that start with `tool:`: on top-13 and top-12 sign-off's
+  processes for them were killed by the kernel at 41 to 44 GB on this
+  47 GB machine. On top-19 the routing check ran in tiles below 5 GB, but
+  had not finished when this was written, and DRC was not started. The
+  detailed router's own check (2 markers at the notch on top-19) and the
+  lane's DRC at its own sign-off stand in. LVS of the top passes on
+  top-19.
 - The lane's input buffers stand up to 100 um from their pins (lane-10's
   `input434` for `load_data[4]`), so its timing view gives 124 of 544 pins
   over 10 fF and up to 22.6 fF. Placing the port buffers at the pins
@@ -162,24 +180,20 @@ What is open:
 - Top-12 and top-13 were placed on lane-8's views, whose pins carry less
   load than lane-10's; their sign-off figures (slack, electrical) are
   for a top built against views other than those it is judged with.
-- Flat timing on routed data, last run on top-15 (not on top-16 or
-  top-17) (`make flat-timing` with `FLAT_DIR`,
-  `FLAT_TOP_NETLIST` and the top's SPEFs set to top-15's sign-off run,
-  and lane-10's; `build/flat_timing15/summary.txt`): the broadcast misses
-  setup at SS by 49.2 ps into lanes 8 and 9 and 30.8 ps into lanes 10 and
-  11, the stall path keeps +136.5 ps and the load bus +61.9 ps, and hold
-  into the lanes keeps at least +28.1 ps at FF. The whole design reads
-  setup -49.2 ps and hold -103.4 ps at SS and -83.2 ps at FF, on paths
-  from a lane's outputs into the sort network (lane 7's
-  `u_merge.hit_exit[15]` to `u_sort.record_exit[148]`: the lane's register
-  is clocked 211 ps before the hub's). The top's sign-off, with the lane's
-  views, reads no such path worse than -24.2 ps. The flat run leaves 8,968
-  drivers without parasitics, among them the top's side of nets that
-  cross a lane pin (the path above shows 0 ps of wire from the lane's
-  output buffer to the register), which makes hold read worse than it is;
-  how much of the difference that explains is not known. The
-  compute-domain skew across the hierarchy is 254.2 ps at SS and
-  169.1 ps at FF against 100 ps (top-12: 255.9 and 158.3 ps).
+- Flat timing (top-19, `build/flat_timing19/summary.txt`) reads worse
+  than the top's sign-off with the lane's views: setup -174.2 ps against
+  -146.9 ps, since the load bus continues inside the lane, and hold
+  -129.9 ps at SS and -58.6 ps at FF, against -18.1 and -29.8 ps. The
+  worst flat hold path runs from lane 2's `u_merge.hit_exit[8]`, clocked
+  at 669 ps at SS, through four cells into `u_sort.record_exit[46]`,
+  clocked at 939 ps; the top's sign-off, with the lane's views, reads no
+  such path worse than -29.8 ps. A net that crosses a lane's edge keeps
+  only its driver's side of the parasitics, which makes hold read worse
+  than it is, but by wire delay alone (32 ps on that path's top side);
+  the rest of the difference is not explained. The compute-domain skew across the hierarchy is
+  285.1 ps at SS and 171.9 ps at FF against 100 ps (top-15: 254.2 and
+  169.1 ps): the hub's registers are clocked up to 960 ps at SS and the
+  lanes' from 675 ps.
 - The lane's hold at sign-off is +0.085 ps, which leaves no margin for the
   4 to 6 ps by which flat timing can read hold inside a block worse.
 - The lane is 95,640 cells against the specification's limit of 81,000
@@ -205,8 +219,9 @@ What is open:
   `flow/lane/views.tcl` and `flow/top/views.tcl` share their constraint
   filter (`duplicates`); each pair could be one. `flow/top/global_route.tcl`
   and `flow/top/detail_route.tcl` repeat the shape of the shared stages,
-  the first with the lane stand-ins, a second clock balance and the hold
-  chains, the second with a bounded pass count.
+  the first with the lane stand-ins (`flow/top/routes.tcl`) and a second
+  clock balance, the second with a bounded pass count; the hold stage
+  (`flow/top/hold.tcl`) repeats the stage reports of the others.
 - `make signoff` and `make own-checks` have not run end to end.
 - At the top, legalization and the clock tree go through two wrappers in
   `flow/top/open.tcl` (a 300 um legalization window, and macro clusters of

@@ -121,5 +121,5 @@ top-19,2026-12-22,e9406cd,rtu_top,hold,-0.2797,-21.99,-0.0156,0,,262418,,"hold s
 top-19,2026-12-22,e9406cd,rtu_top,detail_route,,,,,2,,,"12125 1612 963 84 55 55 2 (15 passes): 2 M6 spacing markers at the notch corner, shell_data[37] against the notch obstruction; 1536 s on 10 threads"
 top-19,2026-12-22,e9406cd,rtu_top,eco,-0.1469,-5.703,-0.0341,,2,,,"extracted -0.3194 (TNS -42.53 ns) before; 1973 cells to SLVT for setup, 35 kept for hold, 59 slew drivers to SLVT; worst load_data[249] (SDFHx1, 45 fF, 493 ps slew) into lane 3"
 top-19,2026-12-22,e9406cd,rtu_top,final,-0.1469,-5.706,-0.0341,,2,262418,,"filled, extracted, products and views written; 149 pins over the slew limit (load-bus register outputs and their loads); 182 s"
-top-19,2026-12-22,e9406cd,rtu_top,signoff,-0.1469,-5.881,-0.0298,,2,,,"--only runs (build/so19): pass size structure equiv rtl placement macros grid crossings gatesim power (341.56 mW) parasitics corners lvs (7 of 7) sdc constrained exceptions; slack open (setup 134 of 21569 endpoints, 117 the load bus into lane pins; hold -29.8 ps FF 35 endpoints, -22.5 TT, -18.1 SS); electrical fails (149 slew pins at SS, 1 capacitance pin); ir fails (VDD 15.08%, VSS 4.95%)"
+top-19,2026-12-22,e9406cd,rtu_top,signoff,-0.1469,-5.881,-0.0298,,2,,,"--only runs (build/so19): pass size structure equiv rtl placement macros grid crossings gatesim power (341.56 mW) parasitics corners lvs (7 of 7) sdc constrained exceptions; slack open (setup 134 of 21569 endpoints, 117 the load bus into lane pins; hold -29.8 ps FF 35 endpoints, -22.5 TT, -18.1 SS); electrical fails (149 slew pins at SS, 1 capacitance pin); ir fails (VDD 15.08%, VSS 4.95%); routing open (1 M6 spacing violation at the notch, 5 of 6 items); clocks fails (port skew 138 ps at SS, clock slew 184.7 ps at TT); drc not run"
 top-19e,2026-12-22,not kept,rtu_top,final,-0.1509,-1.805,-0.0256,,2,262437,,"placed ECO after top-19's ECO in a folder of its own: 42 registers to x4 and 187 hold cells, 475 nets routed again (2283 s on 4 threads); the final swap script turned the x4 flops back to x1 and the flops had moved from their inputs (shell_data[245] into load_data[245]); 203 slew pins; scripts not kept"

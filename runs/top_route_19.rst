@@ -201,10 +201,14 @@ database, with the 40 GB swap file on the machine:
   drop averages 1.8 mV; 1,844 supply pins read below 0.68 V, the worst in
   the 8.9 um channel between lane rows 0 and 1 over lane 7 (y 165.2 to
   174.2 um), which holds 67 of the clock tree's 212 delay buffers, all
-  BUFx12. The DEF shows 26 VDD and 25 VSS straps on M5 over that
-  channel's stretch above lane 7 and a VDD strap on M8 within the channel
-  (y 167.78 um) with 161 via stacks down to M5 along it; the cause of the
-  local drop was not found.
+  BUFx12. All 943 pins below 0.66 V sit on one rail: the VDD rail at
+  y 173.61 um, the top of row ``ROW_638`` (173.34 um, N), which runs the
+  whole width along the top of that channel. The lanes of row 1 start at
+  174.15 um with a halo of 0.54 um, and pdngen ended the core's M5 straps
+  in the channel at 173.093 um for VDD and 173.363 um for VSS (DEF), so
+  the VSS straps take vias down to their rail at 173.34 um and the VDD
+  straps none to the rail at 173.61 um, which meets the grid only at the
+  channel's ends.
 - LVS (``--only lvs -j 2``): PASS, 7 of 7, in 1,549 s. A first try, run
   beside all the others and the placed ECO's routing, was killed by the
   kernel when memory and swap ran out (the LVS process held 18 GB
@@ -276,14 +280,23 @@ hierarchy, over 93,554 registers, is 285.1 ps at SS (675.2 to 960.3 ps)
 and 171.9 ps at FF. 8,926 drivers have no parasitics or only part of
 their net.
 
-Not finished or not run
+Routing, clocks and DRC
 -----------------------
 
-- Routing (``--only routing -j 2``, ``build/so19/routing``): the check now
-  works in tiles, each an OpenROAD session below 5 GB; it had not
-  finished after 70 minutes when this record was written.
-- Clocks (``--only clocks -j 2``, ``build/so19/clocks``): not finished
-  after 70 minutes when this record was written (it never finished at the
-  top before).
+- Routing (``--only routing -j 2``, ``build/so19/routing``, 4,087 s): the
+  check now works in tiles, each an OpenROAD session below 5 GB, where on
+  top-13 one process had been killed at 41.2 GB. OPEN, 5 of 6 items
+  passed: one M6 spacing violation, the wire of ``shell_data[37]`` against
+  the notch's obstruction at (434.507, 337.296 um), where the detailed
+  router left its 2 markers. Wire length 1,166,500 um. The pending row for
+  it is no longer a ``tool:`` row.
+- Clocks (``--only clocks -j 2``, ``build/so19/clocks``, 4,317 s), the
+  first run of this check to finish at the top: FAIL, 11 of 16 items
+  passed. Port skew 0.138 ns at SS against 0.0533 ns (``lane_stall[3]``
+  clocked at 0.958 ns against a mean of 0.82 ns; 94 of 1,099 port
+  registers over), 0.114 ns at TT (11) and 0.099 ns at FF (5), in the
+  functional mode; clock-pin slew up to 184.7 ps at TT against 60 ps
+  (``u_issue.exit_held[0][188]``, 128 of 7,694 pins), in both modes.
+  Neither was analysed.
 - DRC: not started on top-19, since on top-13 it ran out of memory and it
   would not have finished within this session.

@@ -54,15 +54,22 @@ figures:
   network), -22.5 ps at TT and -18.1 ps at SS. Electrical fails: 149 pins
   over the 320 ps slew limit at SS and one register output over its
   capacitance limit, all on the load bus. IR fails: VDD 15.1% and VSS
-  4.9% against 2.5%, the VDD drop local to the row channel over lane 7.
+  4.9% against 2.5%, the VDD drop on one rail at the top of the channel
+  between lane rows 0 and 1, which the grid's straps do not reach.
   The constraint checks pass: sdc (21 of 21), constrained (19 of 19) and
   exceptions (3 of 3), the first figures for them at the top.
-- Not finished or not run on top-19: the routing check (a `tool:` row
-  since top-13, whose process the kernel killed at 41.2 GB) and the
-  clocks check (never finished at the top) were started on top-19 and
-  were still running when this was written, the routing check in tiles
-  and below 5 GB; DRC (a `tool:` row since top-13, killed at 43.8 GB) was
-  not started, since it would not have finished within this session.
+- Routing and clocks, each in its own run: the routing check, a `tool:`
+  row since top-13 (its process was killed at 41.2 GB), now runs in
+  tiles below 5 GB and finished (4,087 s): 5 of 6 items pass, and one M6
+  spacing violation stands at the notch's inner corner, the wire of
+  `shell_data[37]` against the notch's obstruction, where the detailed
+  router left its 2 markers. The clocks check finished at the top for the
+  first time (4,317 s) and fails 5 of 16 items: port skew 138 ps at SS
+  against 53.3 ps (94 of 1,099 port registers, worst `lane_stall[3]`),
+  114 ps at TT and 99 ps at FF, and clock-pin slew up to 184.7 ps at TT
+  against 60 ps (128 of 7,694 pins). DRC (a `tool:` row since top-13,
+  killed at 43.8 GB) was not started, since it would not have finished
+  within this session.
 - Own checks on top-19: the outline check passes (aspect, notch, tiles,
   pins, layers); SLVT is 10.6% of the top's own cells (6,227 of 58,568)
   and 14.6% of the block (196,763 of 1,347,164); the scan flush passes
@@ -148,12 +155,16 @@ What is open:
   and the detailed routes lengthen, and the ECO's threshold swaps for slew
   could not reach these.
 - IR drop at the top: VDD 15.08% (106 mV) and VSS 4.95% against 2.5%, the
-  first figure at the top. The VDD drop is local (1.8 mV on average): its
-  worst cells lie in the 8.9 um channel between lane rows 0 and 1 over
-  lane 7, where 67 of the clock tree's 212 delay buffers (BUFx12) stand.
-  The DEF shows VDD and VSS straps on M5 every 5.4 um over that channel
-  and a VDD strap on M8 within it; the cause of the local drop was not
-  found.
+  first figure at the top. The VDD drop is local (1.8 mV on average): all
+  943 supply pins below 0.66 V sit on one rail, the VDD rail at y 173.61 um
+  along the top of the channel between lane rows 0 and 1. The lanes of
+  row 1 start at 174.15 um with a halo of 0.54 um, and pdngen ends the
+  core's VDD straps on M5 in that channel at 173.09 um (VSS's at
+  173.36 um, which reach their rail at 173.34 um), so that VDD rail meets
+  the grid only at the channel's ends. A grid that reaches the rail, or no
+  cells on the row beneath each lane's halo, needs a new floorplan and
+  grid stage and a new top run. The VSS figure (at lane 0's pins) was not
+  looked into.
 - The top's placement misses its aim: -76.1 ps with ideal clocks (top-19),
   against -53 ps (top-17: -53.3 ps).
 - The detailed router leaves 2 markers at the notch's inner corner
@@ -165,14 +176,17 @@ What is open:
   routes in separate sessions; the clock balance and the slew repair of
   the global-route stage still edit and time in one session, and did not
   crash on top-19.
-- DRC and the routing check at the top stand in `signoff/pending` with
-  reasons that start with `tool:`: on top-13 and top-12 sign-off's
-  processes for them were killed by the kernel at 41 to 44 GB on this
-  47 GB machine. On top-19 the routing check ran in tiles below 5 GB, but
-  had not finished when this was written, and DRC was not started. The
-  detailed router's own check (2 markers at the notch on top-19) and the
-  lane's DRC at its own sign-off stand in. LVS of the top passes on
-  top-19.
+- DRC at the top stands in `signoff/pending` with a reason that starts
+  with `tool:`: on top-13 and top-12 sign-off's process for it was killed
+  by the kernel at 43.8 GB on this 47 GB machine, and it was not started
+  on top-19. The detailed router's own check (2 markers at the notch) and
+  the lane's DRC at its own sign-off stand in. The routing check, once a
+  `tool:` row too, ran on top-19 and finds one M6 spacing violation at
+  the notch's inner corner (`shell_data[37]` against the notch's
+  obstruction). LVS of the top passes on top-19.
+- The top's clocks (top-19, the first run of that check to finish at the
+  top): port skew up to 138 ps at SS against 53.3 ps and clock-pin slew up
+  to 184.7 ps at TT against 60 ps; neither was analysed.
 - The lane's input buffers stand up to 100 um from their pins (lane-10's
   `input434` for `load_data[4]`), so its timing view gives 124 of 544 pins
   over 10 fF and up to 22.6 fF. Placing the port buffers at the pins

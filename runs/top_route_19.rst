@@ -207,8 +207,11 @@ database, with the 40 GB swap file on the machine:
   174.15 um with a halo of 0.54 um, and pdngen ended the core's M5 straps
   in the channel at 173.093 um for VDD and 173.363 um for VSS (DEF), so
   the VSS straps take vias down to their rail at 173.34 um and the VDD
-  straps none to the rail at 173.61 um, which meets the grid only at the
-  channel's ends.
+  straps none to the rail at 173.61 um, which lies exactly on the halo's
+  edge and meets the grid only at the channel's ends. The VSS rail at the
+  channel's bottom edge (165.78 um, the halo's edge above row 0) has no
+  M5 strap either, but the DEF shows 35 VSS via stacks from M2 to M5 at
+  that height, under the VSS strap on M8 there.
 - LVS (``--only lvs -j 2``): PASS, 7 of 7, in 1,549 s. A first try, run
   beside all the others and the placed ECO's routing, was killed by the
   kernel when memory and swap ran out (the LVS process held 18 GB

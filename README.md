@@ -160,8 +160,9 @@ What is open:
   along the top of the channel between lane rows 0 and 1. The lanes of
   row 1 start at 174.15 um with a halo of 0.54 um, and pdngen ends the
   core's VDD straps on M5 in that channel at 173.09 um (VSS's at
-  173.36 um, which reach their rail at 173.34 um), so that VDD rail meets
-  the grid only at the channel's ends. A grid that reaches the rail, or no
+  173.36 um, which reach their rail at 173.34 um), so that VDD rail,
+  which lies exactly on the halo's edge (174.15 - 0.54 um), meets the
+  grid only at the channel's ends. A grid that reaches the rail, or no
   cells on the row beneath each lane's halo, needs a new floorplan and
   grid stage and a new top run. The VSS figure (at lane 0's pins) was not
   looked into.

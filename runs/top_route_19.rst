@@ -207,8 +207,15 @@ database, with the 40 GB swap file on the machine:
   174.15 um with a halo of 0.54 um, and pdngen ended the core's M5 straps
   in the channel at 173.093 um for VDD and 173.363 um for VSS (DEF), so
   the VSS straps take vias down to their rail at 173.34 um and the VDD
-  straps none to the rail at 173.61 um, which lies exactly on the halo's
-  edge and meets the grid only at the channel's ends. The VSS rail at the
+  straps none to the rail at 173.61 um, which lies on the halo's edge
+  and meets the grid only at the channel's ends. A probe of the grid
+  stage alone (``flow/top/pdn.tcl`` with the lanes' grid halo at 0.50 um
+  in place of 0.54 um, on top-19's ``1_scan_swap.odb``, in a folder of its
+  own) left the VDD straps ending at 173.093 um and no via on the rail
+  over lane 7, so the halo is not what stops them; what does was not
+  found. The lanes of row 1 stand flipped (FS), so their pins, on the
+  lane's north edge, face this channel; whether they keep pdngen's vias
+  off the rail was not checked. The VSS rail at the
   channel's bottom edge (165.78 um, the halo's edge above row 0) has no
   M5 strap either, but the DEF shows 35 VSS via stacks from M2 to M5 at
   that height, under the VSS strap on M8 there.

@@ -160,11 +160,13 @@ What is open:
   along the top of the channel between lane rows 0 and 1. The lanes of
   row 1 start at 174.15 um with a halo of 0.54 um, and pdngen ends the
   core's VDD straps on M5 in that channel at 173.09 um (VSS's at
-  173.36 um, which reach their rail at 173.34 um), so that VDD rail,
-  which lies exactly on the halo's edge (174.15 - 0.54 um), meets the
-  grid only at the channel's ends. A grid that reaches the rail, or no
-  cells on the row beneath each lane's halo, needs a new floorplan and
-  grid stage and a new top run. The VSS figure (at lane 0's pins) was not
+  173.36 um, which reach their rail at 173.34 um), so that VDD rail, the
+  top rail of the channel's last full row, meets the grid only at the
+  channel's ends. A probe of the grid stage with the lanes' grid halo at
+  0.50 um instead of 0.54 um left the straps where they were, so the halo
+  is not what stops them; what does was not found. A grid that reaches
+  that rail, or no cells on that row, needs a new grid stage and a new
+  top run. The VSS figure (at lane 0's pins) was not
   looked into.
 - The top's placement misses its aim: -76.1 ps with ideal clocks (top-19),
   against -53 ps (top-17: -53.3 ps).

@@ -87,8 +87,9 @@ repair and writes ``5_0_global_route.odb`` with the stand-ins in place
 Top-19
 ------
 
-``make top THREADS=12`` up to the hold stage, then ``THREADS=10``, from the
-working tree of this record's commit (RTL bb40ed0, constraints 0759c56).
+``make top-global-route THREADS=12`` (placement to the hold stage), then
+``make top THREADS=10``, with the flow of commit e9406cd (RTL bb40ed0,
+constraints 0759c56), on lane-12's views.
 
 - Placement (354 s) and the tree (190 s) repeated top-18: -76.09 ps (TNS
   -0.223 ns) with ideal clocks, and -88.4 ps (TNS -4.73 ns) with hold

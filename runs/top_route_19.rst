@@ -309,5 +309,9 @@ Routing, clocks and DRC
   functional mode; clock-pin slew up to 184.7 ps at TT against 60 ps
   (``u_issue.exit_held[0][188]``, 128 of 7,694 pins), in both modes.
   Neither was analysed.
-- DRC: not started on top-19, since on top-13 it ran out of memory and it
-  would not have finished within this session.
+- DRC (``--only drc``, ``build/so19/drc``): the check now surveys the
+  shapes (about 15 minutes, one process of up to 14 GB), cuts the GDS into
+  1,166 windows of about 15 MB each and runs a KLayout process below 1 GB
+  on each. A first try at ``-j 6`` had checked 64 windows 10 minutes after
+  the cut and was stopped for a second try at ``-j 13``, which was still
+  running when this record was written.

@@ -68,8 +68,10 @@ figures:
   against 53.3 ps (94 of 1,099 port registers, worst `lane_stall[3]`),
   114 ps at TT and 99 ps at FF, and clock-pin slew up to 184.7 ps at TT
   against 60 ps (128 of 7,694 pins). DRC (a `tool:` row since top-13,
-  killed at 43.8 GB) was not started, since it would not have finished
-  within this session.
+  killed at 43.8 GB) now cuts the GDS into 1,166 windows and runs KLayout
+  on each; a first try at `-j 6` had checked 64 windows after 10 minutes
+  and was stopped, and a second at `-j 13` was still running when this
+  was written.
 - Own checks on top-19: the outline check passes (aspect, notch, tiles,
   pins, layers); SLVT is 10.6% of the top's own cells (6,227 of 58,568)
   and 14.6% of the block (196,763 of 1,347,164); the scan flush passes
@@ -181,8 +183,9 @@ What is open:
   crash on top-19.
 - DRC at the top stands in `signoff/pending` with a reason that starts
   with `tool:`: on top-13 and top-12 sign-off's process for it was killed
-  by the kernel at 43.8 GB on this 47 GB machine, and it was not started
-  on top-19. The detailed router's own check (2 markers at the notch) and
+  by the kernel at 43.8 GB on this 47 GB machine. On top-19 the check
+  cuts the GDS into 1,166 windows checked one KLayout process each, below
+  1 GB apiece; it had not finished when this was written. The detailed router's own check (2 markers at the notch) and
   the lane's DRC at its own sign-off stand in. The routing check, once a
   `tool:` row too, ran on top-19 and finds one M6 spacing violation at
   the notch's inner corner (`shell_data[37]` against the notch's

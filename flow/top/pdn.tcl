@@ -41,8 +41,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANE STACKS
 # Each lane's M5 straps get via stacks from the M8 straps above them.
+#
+# The halo keeps the core's straps off the lanes. The rows end 0.54 um from
+# a lane's north and south edges (the taps' halo, flow/top/floorplan.tcl),
+# and a rail on that last row edge needs its via stack, whose M5 end runs
+# 23 nm past the rail. With a halo of 0.54 (or 0.50) um the straps stopped
+# short of it, so the VDD rail at the top of the channel between lane rows 0
+# and 1 met the grid only at the channel's ends, and top-19 read 15.1% of
+# static drop on it. At 0.40 um the straps reach that rail and the VSS rail
+# at the channel's foot (456 more VDD vias and 453 more VSS vias).
 define_pdn_grid -macro -name lanes -cells rtu_lane -voltage_domains CORE \
-  -orient {R0 MX} -halo {1.08 0.54 1.08 0.54}
+  -orient {R0 MX} -halo {1.08 0.40 1.08 0.40}
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.08
 
 pdngen

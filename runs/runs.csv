@@ -123,3 +123,9 @@ top-19,2026-12-22,e9406cd,rtu_top,eco,-0.1469,-5.703,-0.0341,,2,,,"extracted -0.
 top-19,2026-12-22,e9406cd,rtu_top,final,-0.1469,-5.706,-0.0341,,2,262418,,"filled, extracted, products and views written; 149 pins over the slew limit (load-bus register outputs and their loads); 182 s"
 top-19,2026-12-22,e9406cd,rtu_top,signoff,-0.1469,-5.881,-0.0298,,2,,,"--only runs (build/so19): pass size structure equiv rtl placement macros grid crossings gatesim power (341.56 mW) parasitics corners lvs (7 of 7) sdc constrained exceptions; slack open (setup 134 of 21569 endpoints, 117 the load bus into lane pins; hold -29.8 ps FF 35 endpoints, -22.5 TT, -18.1 SS); electrical fails (149 slew pins at SS, 1 capacitance pin); ir fails (VDD 15.08%, VSS 4.95%); routing open (1 M6 spacing violation at the notch, 5 of 6 items); clocks fails (port skew 138 ps at SS, clock slew 184.7 ps at TT); drc not run"
 top-19e,2026-12-22,not kept,rtu_top,final,-0.1509,-1.805,-0.0256,,2,262437,,"placed ECO after top-19's ECO in a folder of its own: 42 registers to x4 and 187 hold cells, 475 nets routed again (2283 s on 4 threads); the final swap script turned the x4 flops back to x1 and the flops had moved from their inputs (shell_data[245] into load_data[245]); 203 slew pins; scripts not kept"
+lane-13,2026-12-22,not kept,rtu_lane,detail_place,-0.0262,-5.121,-0.0013,,,11632,,"port buffers on the free sites nearest their pins (532), FIRM during global placement; make lane THREADS=10"
+lane-13,2026-12-22,not kept,rtu_lane,cts,-0.0193,-0.143,0.0098,,,,,"584 s; tree-stage view: data pins at most 3.5 fF"
+lane-13,2026-12-22,not kept,rtu_lane,global_route,,,,,,,,"stopped: GRT-0232 routing congestion too high; change taken out"
+top-20t,2026-12-22,3c7d538 + balance trial,rtu_top,place,-0.0509,-0.123,,,,260254,,"trial on lane-13's tree-stage views; grid halo 0.40; 302 s"
+top-20t,2026-12-22,3c7d538 + balance trial,rtu_top,cts,-0.0791,-9.548,-0.2184,,,,,"balance to the 90th percentile (not kept), 725 buffers; 175 s"
+top-20t,2026-12-22,3c7d538 + balance trial,rtu_top,hold,-0.2798,-28.42,0.0004,,,,,"GRT 660 s (1139 balance buffers); hold stage 1029 s, 14955 chain cells at 10013 inputs; worst the load bus into lanes 2 3 10 11"

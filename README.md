@@ -29,6 +29,12 @@ and a full `signoff run` on it reads OPEN: 26 checks pass, and its size is
 open (`runs/top_route_18.rst`; lane-10's runs in `runs/lane_signoff.rst`
 and `runs/signoff.csv`).
 
+The head's flow differs from top-19's in one stage: the top's grid
+(commit 3c7d538, the lanes' grid halo, for the IR drop below), which has
+been run only to the grid stage and in a trial to the hold stage
+(`runs/top_route_20.rst`). A lane run with the port buffers at the pins
+failed global routing and was not kept (lane-13, the same record).
+
 The top builds from the committed files again (run top-19, commit e9406cd,
 `runs/top_route_19.rst`). With the shell loader's change, OpenROAD had
 crashed in the timer whenever a session timed global routes after the
@@ -164,12 +170,14 @@ What is open:
   core's VDD straps on M5 in that channel at 173.09 um (VSS's at
   173.36 um, which reach their rail at 173.34 um), so that VDD rail, the
   top rail of the channel's last full row, meets the grid only at the
-  channel's ends. A probe of the grid stage with the lanes' grid halo at
-  0.50 um instead of 0.54 um left the straps where they were, so the halo
-  is not what stops them; what does was not found. A grid that reaches
-  that rail, or no cells on that row, needs a new grid stage and a new
-  top run. The VSS figure (at lane 0's pins) was not
-  looked into.
+  channel's ends. The strap's via at that rail needs 23 nm of M5 past
+  the rail, which the lanes' grid halo of 0.54 um (or 0.50 um, the probe
+  of top-19) leaves no room for. Since commit 3c7d538 the grid stage gives
+  the lanes a halo of 0.40 um, and its straps reach that rail and the VSS
+  rail at the channel's foot (456 more VDD and 453 more VSS vias, read
+  from the grid stage's database, `runs/top_route_20.rst`); no top has
+  been built to sign-off on it yet, so the figures above stand. The VSS
+  figure (at lane 0's pins) was not looked into.
 - The top's placement misses its aim: -76.1 ps with ideal clocks (top-19),
   against -53 ps (top-17: -53.3 ps).
 - The detailed router leaves 2 markers at the notch's inner corner
@@ -195,8 +203,15 @@ What is open:
   to 184.7 ps at TT against 60 ps; neither was analysed.
 - The lane's input buffers stand up to 100 um from their pins (lane-10's
   `input434` for `load_data[4]`), so its timing view gives 124 of 544 pins
-  over 10 fF and up to 22.6 fF. Placing the port buffers at the pins
-  would take a lane run and its sign-off.
+  over 10 fF and up to 22.6 fF. Lane-13 set each port buffer on the free
+  sites nearest its pin before placement: its tree-stage view gave the
+  data pins at most 3.5 fF (median 1.8 fF), placement -26.2 ps and the
+  tree -19.3 ps, but global routing stopped with congestion (GRT-0232)
+  and the change was not kept; packing 532 buffers along the pin edge is
+  the likely cause, not yet confirmed from the congestion map
+  (`runs/top_route_20.rst`). A top trial on lane-13's early views still
+  missed setup by 279.8 ps on the load bus after the hold stage, so the
+  pins' load is not what limits that bus.
 - Top-12 and top-13 were placed on lane-8's views, whose pins carry less
   load than lane-10's; their sign-off figures (slack, electrical) are
   for a top built against views other than those it is judged with.

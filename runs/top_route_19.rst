@@ -313,5 +313,6 @@ Routing, clocks and DRC
   shapes (about 15 minutes, one process of up to 14 GB), cuts the GDS into
   1,166 windows of about 15 MB each and runs a KLayout process below 1 GB
   on each. A first try at ``-j 6`` had checked 64 windows 10 minutes after
-  the cut and was stopped for a second try at ``-j 13``, which was still
-  running when this record was written.
+  the cut and was stopped for a second try at ``-j 13``, which had
+  checked 335 windows 46 minutes after its start when the machine was
+  shut down (the build folder went with it).

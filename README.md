@@ -76,8 +76,9 @@ figures:
   against 60 ps (128 of 7,694 pins). DRC (a `tool:` row since top-13,
   killed at 43.8 GB) now cuts the GDS into 1,166 windows and runs KLayout
   on each; a first try at `-j 6` had checked 64 windows after 10 minutes
-  and was stopped, and a second at `-j 13` was still running when this
-  was written.
+  and was stopped, and a second at `-j 13` had checked 335 of 1,166
+  windows after 46 minutes when its machine was shut down; top-19's build
+  went with it, so the check has no figure yet.
 - Own checks on top-19: the outline check passes (aspect, notch, tiles,
   pins, layers); SLVT is 10.6% of the top's own cells (6,227 of 58,568)
   and 14.6% of the block (196,763 of 1,347,164); the scan flush passes

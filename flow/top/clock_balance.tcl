@@ -164,10 +164,21 @@ proc balance_clock_leaves {clock lane_library percentile window step buffer max_
       set location [[$driver getInst] getLocation]
       set buffers [expr {min($max_per_round, int(ceil($need / $step)))}]
       # The first buffer takes only the sinks, and each further one goes
-      # between the driver and the buffer before it.
+      # between the driver and the buffer before it. The first is as strong
+      # as the leaf's own driver where that is a larger buffer: on a trial
+      # tree (runs/top_route_21.rst) the balance's BUFx4 drove leaves of up to
+      # 14 registers, and the lanes' clock pins in pairs, at 129 to 170 ps
+      # of slew at SS, and top-19's sign-off found 128 clock pins over the
+      # 60 ps limit at TT.
+      set first $buffer
+      set driver_master [[$driver getInst] getMaster]
+      if {[string match BUF* [$driver_master getName]]
+          && [$driver_master getWidth] > [[[ord::get_db] findMaster $buffer] getWidth]} {
+        set first [$driver_master getName]
+      }
       set loads $sinks
       for {set i 0} {$i < $buffers} {incr i} {
-        set loads [list [balance_buffer $loads $buffer $location]/A]
+        set loads [list [balance_buffer $loads [expr {$i == 0 ? $first : $buffer}] $location]/A]
         incr added
       }
       incr moved
@@ -182,6 +193,109 @@ proc balance_clock_leaves {clock lane_library percentile window step buffer max_
   report_leaves $leaves after
   global_connect
   return $added
+}
+
+# LANES' STALL REGISTERS
+# Each lane's copy of the stall register stands beside that lane's stall pin,
+# far from the hub's register tree. On a trial tree of the lane's early views
+# (runs/top_route_21.rst) those copies were clocked over wire buffers from the
+# nearest leaf, 1,045 to 1,217 ps at SS against the hub's leaves at about
+# 940 ps, and top-19's sign-off found lane_stall[3] the worst of the port
+# registers' clock skew (0.958 ns against a mean of 0.82 ns). Each copy
+# takes its clock from its own lane's clock net instead, through a buffer of
+# its own beside it, and the balance then delays that leaf to the target
+# with the others. Returns the number of registers moved.
+proc clock_from_lanes {register_pattern buffer} {
+  set block [ord::get_db_block]
+  set lanes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rtu_lane"
+        && [regexp {^g_lane\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+      dict set lanes $index $inst
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match $register_pattern $name] || ![is_register [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![regexp {\[(\d+)\]} $name -> index] || ![dict exists $lanes $index]} {
+      error "no lane for the register $name"
+    }
+    set lane_net [[[dict get $lanes $index] findITerm clk] getNet]
+    if {$lane_net eq "NULL" || [$lane_net getSigType] ne "CLOCK"} {
+      error "lane $index has no clock net"
+    }
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] clock_lane_stall_$index]
+    $driver setLocation {*}[$inst getLocation]
+    $driver setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_lane_stall_net_$index]
+    $net setSigType CLOCK
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$driver findITerm A] connect $lane_net
+    [$driver findITerm Y] connect $net
+    remove_unloaded_clock_buffers $old_net
+    incr moved
+  }
+  return $moved
+}
+
+# Removes the buffers of a clock net that has lost its last load, and then
+# those of the net before it, as long as each is left with no load.
+proc remove_unloaded_clock_buffers {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        return
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return
+    }
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# PROTECTING THE TREE
+# The resizer's setup repair treats the clock tree's buffers as cells of the
+# launch path: on a trial tree (runs/top_route_21.rst) repair_timing after
+# the balance swapped and removed tree buffers, and 1,632 registers behind
+# clock gates came out 60 to 80 ps before the target, where the balance had
+# left every leaf within 20 ps of it. Every buffer and inverter that drives
+# a clock net is held from the resizer before repair (the flag stays in the
+# database). The clock gates are not: held, they stop repair_design from
+# buffering their enables (RSZ-3006), and ICG* is barred from resizing.
+# Returns the number of cells newly held.
+proc protect_clock_tree {} {
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]
+          && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  return $held
 }
 
 # Buffer names continue from any earlier balance of the same block.

@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 # driver (flow/top/clock_balance.tcl). With M5's resistance, top-8's tree
 # clocked the lanes' registers 100 to 170 ps before the hub's median.
 source $::env(PROJECT_DIR)/flow/top/clock_balance.tcl
+puts "BALANCE stall registers moved to their lanes' clock: [clock_from_lanes {lane_stall\[*} BUFx4_ASAP7_75t_L]"
 balance_clock_leaves clk $::env(LANE_LIB) 0.5 20 25 BUFx4_ASAP7_75t_L 4 6
 estimate_parasitics -placement
 detailed_placement
@@ -33,6 +34,7 @@ estimate_parasitics -placement
 # and the threshold-swap ECO after routing takes the rest. Hold is not
 # repaired here: with 6,724 endpoints failing, mostly scan inputs, hold repair
 # had not finished a round after 35 minutes.
+puts "clock tree cells held from repair: [protect_clock_tree]"
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_last_gasp

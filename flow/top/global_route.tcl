@@ -41,6 +41,7 @@ balance_clock_leaves clk $::env(LANE_LIB) 0.5 20 25 BUFx4_ASAP7_75t_L 4 6 estima
 global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
+puts "clock tree cells held from repair: [protect_clock_tree]"
 repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 detailed_placement

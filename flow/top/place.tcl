@@ -35,7 +35,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# The scan flops may be resized among SDFHx1 to x4: with all of SDF* barred,
+# the shell loader's load-bus registers stayed SDFHx1 and drove 45 fF at a
+# 493 ps slew to the far lanes on top-19's routes.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1

@@ -129,3 +129,16 @@ lane-13,2026-12-22,not kept,rtu_lane,global_route,,,,,,,,"stopped: GRT-0232 rout
 top-20t,2026-12-22,3c7d538 + balance trial,rtu_top,place,-0.0509,-0.123,,,,260254,,"trial on lane-13's tree-stage views; grid halo 0.40; 302 s"
 top-20t,2026-12-22,3c7d538 + balance trial,rtu_top,cts,-0.0791,-9.548,-0.2184,,,,,"balance to the 90th percentile (not kept), 725 buffers; 175 s"
 top-20t,2026-12-22,3c7d538 + balance trial,rtu_top,hold,-0.2798,-28.42,0.0004,,,,,"GRT 660 s (1139 balance buffers); hold stage 1029 s, 14955 chain cells at 10013 inputs; worst the load bus into lanes 2 3 10 11"
+lane-14,2026-12-22,df79f47,rtu_lane,final,0.0050,0.0,0.0028,,0,,,"same figures as lane-12 at every stage; tree -2.1 ps; GRT -61.5 ps; DRT 0 violations in 2301 s (10 threads); sign-off OPEN 25 pass, size open"
+top-21A,2026-12-22,df79f47 (trial),rtu_top,place,-0.0616,-0.123,,,,,,"trial on lane-14's tree-stage views; SDF* barred (flow of df79f47); 3 threads"
+top-21B,2026-12-22,trial,rtu_top,place,-0.0278,-0.101,,,,,,"as A with SDFHx1-x4 resizable; 60 flops resized"
+top-21B,2026-12-22,trial,rtu_top,cts,-0.1197,-14.0,-0.2299,,,,,"lane_stall copies clocked 1045-1217 ps at SS against leaves near 940 ps"
+top-21C,2026-12-22,trial,rtu_top,cts,-0.0928,-3.68,-0.1684,,,,,"B with the stall copies on their lanes' clock nets; 2 threads"
+top-21D,2026-12-22,trial,rtu_top,cts,-0.1259,-14.49,-0.2300,,,,,"C with the first balance buffer at the driver's size; clock pins over 60 ps at SS 144 -> 35; 1632 gated sinks moved early by repair_timing"
+top-21,2026-12-22,8c3f07c,rtu_top,place,-0.1079,-0.255,,,,260357,,"lane-14 views; 372 s (10 threads)"
+top-21,2026-12-22,8c3f07c,rtu_top,cts,-0.0712,-6.462,-0.1157,,,,,"197 s; 12 stall copies on their lanes' clocks"
+top-21,2026-12-22,8c3f07c,rtu_top,hold,-0.1458,-22.98,-0.0307,0,,262330,,"GRT 675 s, 59 balance buffers; hold stage 1132 s, 13317 chain cells at 9949 inputs, 161 refused"
+top-21,2026-12-22,8c3f07c,rtu_top,route,,,,,0,,,"DRT 1464 s (12 threads), violations 12486 -> 0 in 9 passes"
+top-21,2026-12-22,8c3f07c,rtu_top,eco,-0.0723,-0.377,-0.0212,,0,,,"1818 cells to SLVT for setup, 23 kept for hold, 19 slew drivers to SLVT"
+top-21,2026-12-22,8c3f07c,rtu_top,signoff,-0.0723,-0.281,-0.0215,,,8213.0,32162,"slack: 12 setup endpoints at SS; hold at FF 28 endpoints; 44 slew pins at SS; IR VDD 5.03% VSS 4.95%; power 341.75 mW; LVS pass; DRC not run"
+top-21E,2026-12-22,trial,rtu_top,global_route,-0.1005,-11.95,,0,,,,"top-21's tree with repair_timing after the GRT slew repair (-127.2 ps before); not kept"

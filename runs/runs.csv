@@ -140,5 +140,5 @@ top-21,2026-12-22,8c3f07c,rtu_top,cts,-0.0712,-6.462,-0.1157,,,,,"197 s; 12 stal
 top-21,2026-12-22,8c3f07c,rtu_top,hold,-0.1458,-22.98,-0.0307,0,,262330,,"GRT 675 s, 59 balance buffers; hold stage 1132 s, 13317 chain cells at 9949 inputs, 161 refused"
 top-21,2026-12-22,8c3f07c,rtu_top,route,,,,,0,,,"DRT 1464 s (12 threads), violations 12486 -> 0 in 9 passes"
 top-21,2026-12-22,8c3f07c,rtu_top,eco,-0.0723,-0.377,-0.0212,,0,,,"1818 cells to SLVT for setup, 23 kept for hold, 19 slew drivers to SLVT"
-top-21,2026-12-22,8c3f07c,rtu_top,signoff,-0.0723,-0.281,-0.0215,,,8213.0,32162,"slack: 12 setup endpoints at SS; hold at FF 28 endpoints; 44 slew pins at SS; IR VDD 5.03% VSS 4.95%; power 341.75 mW; LVS pass; DRC not run"
+top-21,2026-12-22,8c3f07c,rtu_top,signoff,-0.0723,-0.281,-0.0215,,,8213.0,32162,"slack: 12 setup endpoints at SS; hold at FF 28 endpoints; 44 slew pins at SS; IR VDD 5.03% VSS 4.95%; power 341.75 mW; LVS pass; DRC pass (1166 of 5829 windows)"
 top-21E,2026-12-22,trial,rtu_top,global_route,-0.1005,-11.95,,0,,,,"top-21's tree with repair_timing after the GRT slew repair (-127.2 ps before); not kept"

@@ -211,8 +211,11 @@ others had finished.
   0.668 ns) and at FF (57.74 ps, 3 registers), in the functional mode.
   Clock-pin slew 168.7 ps at TT (``u_issue.exit_held[1][180]``, 53 of
   7,694 pins over 60 ps). Latency 0.889 ns at SS, skew 0.155 ns.
-- ``drc -j 13`` was started after all the others, at 19:45; its result
-  was not in when this record was written.
+- ``drc -j 13`` (5,003 s), started after all the others: PASS, 3 of 3
+  items. The deck ran on 1,166 of the die's 5,829 windows (the check's
+  draw), and 304,505 markers in 19 rules that stock blocks break too were
+  not judged, as its notes say. The check asked for the ``tool:`` row to
+  go, and it was removed.
 
 Own checks and flat timing on top-21
 ------------------------------------

@@ -61,7 +61,8 @@ Top-21's figures:
   99.4%), mutants (93.3%, control 100%), size (32,162 synthesized cells),
   structure, equiv, rtl, crossings (9 of 9), placement, grid, macros,
   gatesim (24 of 24), power (341.75 mW at TT on the workload, each lane
-  counted at its own 27.07 mW), LVS (7 of 7), parasitics, corners and
+  counted at its own 27.07 mW), LVS (7 of 7), DRC (below), parasitics,
+  corners and
   goals (4 of 4, in a run of its own with the bench, since a run without
   the bench has no figures for it). Levels is open, since the lane's own
   run is open on its size. Slack is open (29 of 36 items): setup
@@ -88,14 +89,14 @@ Top-21's figures:
   registers); clock-pin slew reaches 168.7 ps at TT against 60 ps on 53 of
   7,694 pins (top-19: 184.7 ps, 128 pins). Latency 0.889 ns at SS, skew
   0.155 ns.
-- DRC at the top: the other checks filled the machine's 47 GB (with
+- DRC at the top passes (3 of 3 items, 4,996 s at `-j 13`), the first
+  DRC figure at the top: the check ran the deck on 1,166 of the die's
+  5,829 windows, a draw that `--seed` changes, and left 304,505 markers in
+  19 rules that stock blocks break too unjudged, as it says. It was run
+  after all the other checks, which had filled the machine's 47 GB (with
   seven runs side by side the kernel killed one timing session for
-  memory, and the timing, clocks and routing runs were started again
-  after the others), so the windowed DRC run (`-j 13`, about 2.7 hours at
-  top-19's rate) was started only after all of them, and had not
-  finished when this was written. It stays a `tool:` row; the detailed
-  router's check (0 violations) and the lane's DRC at its own sign-off
-  stand in.
+  memory, and the timing, clocks and routing runs were started again).
+  Its `tool:` row was removed, as the check asked.
 - Own checks on top-21 (`make check-outline check-targets-lane
   check-targets-top check-scan-top`, with `-o` on both final databases):
   the outline check passes (aspect, notch, tiles, pins, layers); the lane
@@ -189,13 +190,8 @@ What is open:
   against 53.3 ps, on two and three registers, the worst the stall copy
   of lane 11, which the balance sets at SS only; clock-pin slew up to
   168.7 ps at TT against 60 ps on 53 pins.
-- DRC at the top stands in `signoff/pending` with a reason that starts
-  with `tool:`: on top-13 and top-12 sign-off's process for it was killed
-  by the kernel at 43.8 GB on this 47 GB machine. Since top-19 the check
-  cuts the GDS into 1,166 windows checked one KLayout process each, below
-  1 GB apiece, and needs about 2.7 hours at -j 13; it has not finished on
-  any top. The detailed router's own check (0 violations on top-21) and
-  the lane's DRC at its own sign-off stand in.
+- DRC at the top passed on top-21 on the check's draw of 1,166 of 5,829
+  windows; the other windows were not checked in that run.
 - The OpenROAD crash is avoided, not understood: on top-18's netlist a
   session that timed global routes after netlist edits crashed in the
   timer (signal 11, ORD-2018), while top-17's netlist passed the same

@@ -134,7 +134,7 @@ $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/keys/hold.key | $(TOP_DIR)/5_0_globa
 	  $(call top_hold_step,apply,$$round,$$chain); \
 	done; \
 	$(call top_hold_step,report,0,0); \
-	grep -E 'FLW-0042|^worst slack|^tns' $(TOP_DIR)/logs/hold_report_0.log; \
+	grep -E 'FLW-004[24]|^worst slack|^tns' $(TOP_DIR)/logs/hold_report_0.log; \
 	echo "rtu_top hold took $$(( $$(date +%s) - start )) s"
 $(TOP_DIR)/5_2_detail_route.odb: $(TOP_DIR)/keys/detail_route.key | $(TOP_DIR)/5_1_global_route.odb
 	$(call top_stage,detail_route,$(TOP_SCRIPTS)/detail_route.tcl)

@@ -75,6 +75,44 @@ switch $step {
   }
   report {
     route_and_estimate
+    # SLEW AND CAPACITANCE AFTER THE CHAINS
+    # The global-route stage repairs slew before the chains go in, and the
+    # chains' legalization then pushed cells out of the crowded strip by the
+    # shell port: on top-21 the inverter after the load-bus register
+    # u_shell_loader.load_data[254] moved 40 um, its SDFHx1 drove 34.5 fF at
+    # a 379 ps slew after extraction, and that path set the worst setup
+    # slack (-72.3 ps at SS) and the worst slew. So slew and capacitance are
+    # repaired again here, on the routes with the chains, as in the
+    # global-route stage. Its legalization moves a few cells again (up to
+    # 21 um on a probe of top-21's hold stage, which left 13 pins over the
+    # limit after one pass), so there are two passes. The chains' cells take
+    # part in no repair: their master is on the dont-use list, and the
+    # stage counts any that changed.
+    set chain_masters [dict create]
+    dict for {name chain} $::hold_chains {
+      foreach cell $chain {
+        set inst [[ord::get_db_block] findInst $cell]
+        if {$inst ne "NULL"} {
+          dict set chain_masters $cell [[$inst getMaster] getName]
+        }
+      }
+    }
+    for {set pass 1} {$pass <= 2} {incr pass} {
+      repair_design -slew_margin 40 -cap_margin 20
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -placement
+      estimate_parasitics -global_routing
+    }
+    set changed 0
+    dict for {cell master} $chain_masters {
+      set inst [[ord::get_db_block] findInst $cell]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        incr changed
+      }
+    }
+    utl::info FLW 44 "hold chain cells changed by the slew repair: $changed of [dict size $chain_masters]"
     set reports $::env(BLOCK_DIR)/reports
     report_design_area
     report_worst_slack -max -digits 1

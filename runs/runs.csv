@@ -142,3 +142,10 @@ top-21,2026-12-22,8c3f07c,rtu_top,route,,,,,0,,,"DRT 1464 s (12 threads), violat
 top-21,2026-12-22,8c3f07c,rtu_top,eco,-0.0723,-0.377,-0.0212,,0,,,"1818 cells to SLVT for setup, 23 kept for hold, 19 slew drivers to SLVT"
 top-21,2026-12-22,8c3f07c,rtu_top,signoff,-0.0723,-0.281,-0.0215,,,8213.0,32162,"slack: 12 setup endpoints at SS; hold at FF 28 endpoints; 44 slew pins at SS; IR VDD 5.03% VSS 4.95%; power 341.75 mW; LVS pass; DRC pass (1166 of 5829 windows)"
 top-21E,2026-12-22,trial,rtu_top,global_route,-0.1005,-11.95,,0,,,,"top-21's tree with repair_timing after the GRT slew repair (-127.2 ps before); not kept"
+top-21P,2026-12-22,trial,rtu_top,hold,-0.1393,-20.20,-0.0278,,,,,"probe on top-21's hold database: one pass of repair_design -slew_margin 40 after the chains, 251 slew violations fixed (43 resized, 287 buffers), 13 pins left after legalization; led to d84c0bf"
+top-21F,2026-12-22,trial,rtu_top,cts,,,,,,,,"top-21's placement with -sink_clustering_max_diameter 40: 148 clock pins over 60 ps at SS against 57; not kept"
+top-22,2026-12-22,d84c0bf,rtu_top,hold,-0.1570,-21.54,-0.0307,0,,262409,,"top-21's tree and global route; hold stage 1503 s: 13317 chain cells at 9949 inputs, 161 refused; slew repair after the chains: 251 then 43 nets, 0 chain cells changed, 5 slew pins left"
+top-22,2026-12-22,d84c0bf,rtu_top,route,,,,,6,,,"DRT 1496 s (12 threads), violations 12411 -> 6 in 14 passes; the 6 are M6 spacing to the notch obstruction at x 434.5 um (load_data[258], shell_data[23])"
+top-22,2026-12-22,d84c0bf,rtu_top,eco,-0.0262,-0.230,-0.0191,,6,,,"-192.8 ps before the swaps; 1770 cells to SLVT for setup, 24 kept for hold, 7 slew drivers to SLVT; 6 slew pins at SS in the final report"
+top-22T,2026-12-22,trial,rtu_top,hold,-0.1009,-14.40,-0.0308,,,,,"top-22's hold database with repair_timing -setup by sizing only (no buffers) after the slew passes: 781 threshold swaps, 7 up-sizes, 3 chain cells changed; not kept, the ECO makes the same swaps after routing"
+top-22,2026-12-22,d84c0bf,rtu_top,signoff,-0.0187,-0.077,-0.0196,,,8292.1,32162,"slack: 12 setup endpoints at SS; hold at FF 29 endpoints; 6 slew pins at SS; IR VDD 5.03% VSS 4.95%; power 341.88 mW; LVS pass; DRC pass (1166 of 5829 windows); routing fails on 3 M6 spacings at the notch"

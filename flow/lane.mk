@@ -86,7 +86,7 @@ define lane_route_stage
 	@echo "rtu_lane $(1)"
 	@start=$$(date +%s); \
 	$(LANE_ENV) BLOCK_OPEN=$(LANE_SCRIPTS)/open.tcl BLOCK_DIR=$(LANE_DIR) BLOCK_SDC=$(LANE_SDC) \
-	  PLACED_DB=$(LANE_DIR)/3_4_detail_place.odb HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+	  PLACED_DB=$(LANE_DIR)/3_4_detail_place.odb ROUTED_DB=$(LANE_DIR)/5_2_detail_route.odb ECO_SWAPS=$(LANE_DIR)/5_3_eco.tcl HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
 	  ROUTE_ADJUSTMENTS='$(LANE_ROUTE_ADJUSTMENTS)' ECO_ROUNDS=$(LANE_ECO_ROUNDS) \
 	  ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_DIR)/logs/$(1).log \
 	  $(ROUTE_SCRIPTS)/$(1).tcl > $(LANE_DIR)/logs/$(1).out 2>&1 || { tail -30 $(LANE_DIR)/logs/$(1).out; exit 1; }; \
@@ -124,7 +124,7 @@ $(LANE_DIR)/keys/detail_route.key: $(LANE_DIR)/keys/global_route.key FORCE
 $(LANE_DIR)/keys/eco.key: $(LANE_DIR)/keys/detail_route.key FORCE
 	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_ECO_SETTINGS))
 $(LANE_DIR)/keys/final.key: $(LANE_DIR)/keys/eco.key FORCE
-	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS))
+	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS))
 
 # STAGES
 $(LANE_SYNTH_DB): $(LANE_DIR)/keys/synth.key

@@ -54,7 +54,7 @@ TOP_ENV := env PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_VIEWS)/rtu_lane_slow.lib \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) GATE_SINKS=$(TOP_GATE_SINKS) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
-  BLOCK_OPEN=$(TOP_SCRIPTS)/open.tcl BLOCK_DIR=$(TOP_DIR) BLOCK_SDC=$(TOP_SDC) \
+  BLOCK_OPEN=$(TOP_SCRIPTS)/open.tcl BLOCK_DIR=$(TOP_DIR) BLOCK_SDC=$(TOP_SDC) ROUTED_DB=$(TOP_DIR)/5_2_eco_route.odb ECO_SWAPS= \
   PLACED_DB=$(TOP_DIR)/3_place.odb HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS='$(TOP_ROUTE_ADJUSTMENTS)' ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
@@ -70,7 +70,7 @@ define top_stage
 endef
 
 # KEYS
-TOP_STAGES := floorplan scan_swap pdn place cts global_route hold detail_route eco final
+TOP_STAGES := floorplan scan_swap pdn place cts global_route hold detail_route eco eco_route final
 .PRECIOUS: $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/keys/$(stage).key)
 $(TOP_DIR)/keys/floorplan.key: FORCE
 	$(call content_key,$(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_SCRIPTS)/floorplan.tcl,)
@@ -92,10 +92,13 @@ $(TOP_DIR)/keys/hold.key: $(TOP_DIR)/keys/global_route.key FORCE
 	  $(TOP_SCRIPTS)/hold_fix.tcl,$(TOP_SETTINGS))
 $(TOP_DIR)/keys/detail_route.key: $(TOP_DIR)/keys/hold.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl,$(TOP_SETTINGS) TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION))
+$(TOP_DIR)/keys/eco_route.key: $(TOP_DIR)/keys/eco.key FORCE
+	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/hold_fix.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(TOP_SETTINGS) \
+	  $(TOP_ECO_SETTINGS) TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION))
 $(TOP_DIR)/keys/eco.key: $(TOP_DIR)/keys/detail_route.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
-$(TOP_DIR)/keys/final.key: $(TOP_DIR)/keys/eco.key FORCE
-	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl,$(TOP_SETTINGS))
+$(TOP_DIR)/keys/final.key: $(TOP_DIR)/keys/eco_route.key FORCE
+	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(TOP_SETTINGS))
 
 # STAGES
 $(TOP_DIR)/1_synth.v: $(TOP_NETLIST)
@@ -140,7 +143,21 @@ $(TOP_DIR)/5_2_detail_route.odb: $(TOP_DIR)/keys/detail_route.key | $(TOP_DIR)/5
 	$(call top_stage,detail_route,$(TOP_SCRIPTS)/detail_route.tcl)
 $(TOP_DIR)/5_3_eco.tcl: $(TOP_DIR)/keys/eco.key | $(TOP_DIR)/5_2_detail_route.odb
 	$(call top_stage,eco,$(TOP_SCRIPTS)/eco.tcl)
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/keys/final.key | $(TOP_DIR)/5_3_eco.tcl
+# The routed ECO plans in a session that times and edits in one that does
+# not (flow/top/eco_route.tcl).
+top_eco_route_step = ECO_STEP=$(1) $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+  -log $(TOP_DIR)/logs/eco_route_$(1).log $(TOP_SCRIPTS)/eco_route.tcl \
+  > $(TOP_DIR)/logs/eco_route_$(1).out 2>&1 || { tail -30 $(TOP_DIR)/logs/eco_route_$(1).out; exit 1; }
+$(TOP_DIR)/5_2_eco_route.odb: $(TOP_DIR)/keys/eco_route.key | $(TOP_DIR)/5_3_eco.tcl
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "rtu_top eco_route"
+	@start=$$(date +%s); rm -rf $(TOP_DIR)/eco_route; \
+	$(call top_eco_route_step,plan); \
+	grep -E 'FLW-005[347]|^worst slack' $(TOP_DIR)/logs/eco_route_plan.log; \
+	$(call top_eco_route_step,apply); \
+	grep -E 'FLW-0055' $(TOP_DIR)/logs/eco_route_apply.log; \
+	echo "rtu_top eco_route took $$(( $$(date +%s) - start )) s"
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/keys/final.key | $(TOP_DIR)/5_2_eco_route.odb
 	$(call top_stage,final,$(ROUTE_SCRIPTS)/final.tcl)
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 
@@ -191,7 +208,7 @@ top-views: $(TOP_VIEW_DIR)/rtu_top_slow.lib $(TOP_VIEW_DIR)/rtu_top.lef
 top-sources: $(TOP_DIR)/2_pdn.odb
 	cp $(TOP_DIR)/power_sources.toml $(PROJECT_DIR)/signoff/rtu_top.sources.toml
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-final top-gds top
+.PHONY: top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco-route top-eco top-final top-gds top
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
@@ -199,6 +216,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_2_detail_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.tcl
+top-eco-route: $(TOP_DIR)/5_2_eco_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 top: top-gds top-views $(TOP_DIR)/1_synth.v

@@ -1,18 +1,15 @@
 source $::env(BLOCK_OPEN)
-open_block $::env(BLOCK_DIR)/5_2_detail_route.odb built
+open_block $::env(ROUTED_DB) built
 
 # ECO
 # The threshold swaps keep each cell's footprint and pins, so the routing
-# stands as it is.
-proc swap_master {name master} {
-  set inst [[ord::get_db_block] findInst $name]
-  set twin [[ord::get_db] findMaster $master]
-  if {$inst eq "NULL" || $twin eq "NULL"} {
-    utl::error FLW 32 "ECO swap of $name to $master names nothing in the database"
-  }
-  $inst swapMaster $twin
+# stands as it is. ECO_SWAPS names their script; it is empty at the top,
+# whose routed ECO (flow/top/eco_route.tcl) has applied them already and
+# resized some of the same cells since.
+source $::env(PROJECT_DIR)/flow/route/swap.tcl
+if {$::env(ECO_SWAPS) ne ""} {
+  source $::env(ECO_SWAPS)
 }
-source $::env(BLOCK_DIR)/5_3_eco.tcl
 
 # FILL
 # Decap cells placed after routing can break spacing to the wires beside

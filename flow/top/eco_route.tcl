@@ -1,0 +1,338 @@
+source $::env(BLOCK_OPEN)
+source $::env(PROJECT_DIR)/flow/top/hold_fix.tcl
+
+# ROUTED ECO
+# The hold stage plans its chains on the global routes, where a register
+# input shared by several short paths often lacks the setup slack for a whole
+# chain. On top-22 every broadcast bit multiplexes eight ray-store entries:
+# bcast_tmin[4]/D showed 61.1 ps of setup slack on the global routes and
+# 146.2 ps after extraction, so the chains went one entry's branch a round,
+# and sign-off found hold 19.6 ps short at FF on 29 such endpoints. The same
+# run left the load-bus register u_shell_loader.load_data[215], an SDFHx1,
+# driving 21.3 fF at a 236 ps slew on the worst setup path (-18.7 ps at SS),
+# and 6 pins over the slew limit at SS after the ECO's threshold swaps.
+#
+# This stage works on the routed database with the ECO's threshold swaps
+# (flow/top/eco.tcl) applied and its parasitics extracted:
+#   plan   plans the next stronger master, of the same function and
+#          threshold, for the cell with the slowest output on each path
+#          within the setup margin at SS and for the driver of each net with
+#          a pin within 10% of the slew limit at SS (two masters up where
+#          the pin is over the limit), then plans hold chains of whole cells
+#          at cell inputs whose setup slack takes them (plan_eco_hold). It
+#          times and edits nothing else: a master of another
+#          footprint, swapped in a session that has not routed, stopped
+#          OpenROAD in the global router's callback (a probe on top-22).
+#   apply  applies the swaps and the plan without timing, legalizes the new
+#          and resized cells with every other cell locked, removes the wires
+#          of the nets whose pins changed or moved, and routes those nets
+#          again, globally and in detail, around the wiring that stands.
+# The final stage opens the database that this stage writes.
+set dir $::env(BLOCK_DIR)/eco_route
+set step $::env(ECO_STEP)
+# An HB4xp67 with a light load takes about 30 ps at FF and 91.5 ps at SS on
+# the routed top (top-23's first pass), hence the slow factor.
+set hold_margin 10
+set cell_delay 30
+set slow_factor 3.2
+set setup_reserve 20
+set max_chain 8
+set hold_master HB4xp67_ASAP7_75t_L
+set slew_limit [expr {0.9 * 320.0}]
+
+open_block $::env(BLOCK_DIR)/5_2_detail_route.odb built
+source $::env(PROJECT_DIR)/flow/route/swap.tcl
+source $::env(BLOCK_DIR)/5_3_eco.tcl
+
+# Masters that the repair may use, as open.tcl's dont-use list leaves them.
+proc usable_master {name} {
+  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*} {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The next stronger master of the same function and threshold, with the
+# same pin names, or NULL.
+proc stronger_master {master} {
+  if {![regexp {^(.+)x([0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|SL)$} [$master getName] -> base drive - vt]} {
+    return NULL
+  }
+  set drive [string map {p .} $drive]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    lappend pins [$mterm getName]
+  }
+  set pins [lsort $pins]
+  set best NULL
+  set best_drive 1e9
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      set name [$other getName]
+      if {![regexp {^(.+)x([0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|SL)$} $name -> other_base other_drive - other_vt]} {
+        continue
+      }
+      set other_drive [string map {p .} $other_drive]
+      if {$other_base ne $base || $other_vt ne $vt || $other_drive <= $drive
+          || $other_drive >= $best_drive || ![usable_master $name]} {
+        continue
+      }
+      set other_pins {}
+      foreach mterm [$other getMTerms] {
+        lappend other_pins [$mterm getName]
+      }
+      if {[lsort $other_pins] ne $pins} {
+        continue
+      }
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+# HOLD PLAN
+# The hold stage's planner (plan_hold_round in flow/top/hold_fix.tcl) looks
+# at the worst path into each endpoint and may put a chain where the setup
+# slack has room for less than one whole cell. On the routed top its one
+# pass left other branches of the broadcast multiplexers short (u_ray_store
+# .origin[2][47] into bcast_origin[47], -5.3 ps at FF, where a chain went on
+# another branch's input), and one cell at an input with room for a part of
+# it cost u_issue.head_key[6] 91.5 ps at SS (-31.8 ps; top-23's first pass).
+# So here every path within the margin into an endpoint counts, up to
+# sixteen through distinct pins, each path takes its whole chain at the
+# input nearest its endpoint whose setup slack at SS, less the reserve,
+# takes that many cells at the slow factor, and a path with no such input
+# takes as many whole cells as the roomiest input takes, or none.
+proc plan_eco_hold {margin cell_delay slow_factor reserve max_chain} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 16 -unique_paths_to_endpoint -slack_max $margin]
+  # The paths are read in full first: a setup query invalidates them.
+  set short {}
+  foreach path $paths {
+    set pins {}
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins $pin
+      }
+    }
+    lappend short [get_property $path slack] [lreverse $pins]
+  }
+  set fixes [dict create]
+  set unplanned 0
+  foreach {slack pins} $short {
+    set count [expr {min($max_chain, int(ceil(($margin - $slack) / double($cell_delay))))}]
+    set chosen ""
+    set best ""
+    set best_cells 0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set cells [expr {int(floor(([get_property $pin slack_max] - $reserve) / ($slow_factor * $cell_delay)))}]
+      if {$cells >= $count} {
+        set chosen [hold_pin_name $iterm]
+        break
+      }
+      if {$cells > $best_cells} {
+        set best [hold_pin_name $iterm]
+        set best_cells $cells
+      }
+    }
+    if {$chosen eq ""} {
+      if {$best eq ""} {
+        incr unplanned
+        continue
+      }
+      set chosen $best
+      set count $best_cells
+    }
+    if {![dict exists $fixes $chosen] || [dict get $fixes $chosen] < $count} {
+      dict set fixes $chosen $count
+    }
+  }
+  return [list $fixes [llength $paths] $unplanned]
+}
+
+switch $step {
+  plan {
+    file mkdir $dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $dir/plan.spef
+    read_spef $dir/plan.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    set sizes [dict create]
+    # SETUP: on each path within the margin, the cell whose output slews
+    # slowest, clock gates and hold cells aside.
+    set setup_paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN) -corner slow]
+    set setup_cells {}
+    foreach path $setup_paths {
+      set worst ""
+      set worst_slew -1
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst_slew} {
+          set worst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set worst_slew $slew
+        }
+      }
+      if {$worst ne ""} {
+        lappend setup_cells $worst
+      }
+    }
+    foreach inst $setup_cells {
+      set stronger [stronger_master [$inst getMaster]]
+      if {$stronger ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+        dict set sizes [$inst getName] [$stronger getName]
+      }
+    }
+    set setup_sized [dict size $sizes]
+    utl::info FLW 53 "[llength $setup_paths] endpoints within $::env(ECO_SETUP_MARGIN) ps of setup,\
+ $setup_sized cells to size up"
+
+    # SLEW: the driver of each net with a pin within 10% of the limit at SS,
+    # two masters up where the pin is over the limit itself.
+    set_max_transition $slew_limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner slow
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    set over [dict create]
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+          || [regexp {^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name slew]} {
+        utl::error FLW 56 "slew report line not understood: $line"
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set name [$inst getName]
+        dict set drivers $name $inst
+        if {![dict exists $over $name]} {
+          dict set over $name 0
+        }
+        if {$slew > 320.0} {
+          dict set over $name 1
+        }
+      }
+    }
+    dict for {name inst} $drivers {
+      set stronger [stronger_master [$inst getMaster]]
+      if {$stronger ne "NULL" && [dict get $over $name]} {
+        set strongest [stronger_master $stronger]
+        if {$strongest ne "NULL"} {
+          set stronger $strongest
+        }
+      }
+      if {$stronger ne "NULL" && ![dict exists $sizes $name]} {
+        dict set sizes $name [$stronger getName]
+      }
+    }
+    utl::info FLW 57 "[dict size $drivers] drivers of nets within 10% of the slew limit,\
+ [expr {[dict size $sizes] - $setup_sized}] more cells to size up"
+
+    # HOLD
+    lassign [plan_eco_hold $hold_margin $cell_delay $slow_factor $setup_reserve $max_chain] \
+      fixes paths unplanned
+    set add 0
+    dict for {name count} $fixes {
+      incr add $count
+    }
+    utl::info FLW 54 "routed ECO plan: [dict size $sizes] cells sized up, $paths hold paths within\
+ $hold_margin ps, $add hold cells at [dict size $fixes] inputs, $unplanned paths without room"
+    set out [open $dir/plan.tcl w]
+    puts $out "set sizes [list $sizes]"
+    puts $out "set fixes [list $fixes]"
+    close $out
+  }
+  apply {
+    source $dir/plan.tcl
+    set block [ord::get_db_block]
+    # Numbers of new chain cells follow the hold stage's.
+    set ::hold_index 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^hold_delay_([0-9]+)$} [$inst getName] -> index] && $index > $::hold_index} {
+        set ::hold_index $index
+      }
+    }
+    foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -start_incremental
+    set moved [dict create]
+    dict for {name master} $sizes {
+      set inst [$block findInst $name]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      dict set moved $name $inst
+    }
+    set touched [dict create]
+    dict for {name count} $fixes {
+      set iterm [hold_iterm $name]
+      set net [$iterm getNet]
+      dict set touched [$net getName] $net
+      foreach cell [hold_chain $iterm [[ord::get_db] findMaster $hold_master] $count] {
+        dict set moved $cell [$block findInst $cell]
+      }
+    }
+    # Only the new and resized cells move in the legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    dict for {name inst} $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    utl::info FLW 55 "routed ECO: [dict size $sizes] cells sized, [expr {[dict size $moved] - [dict size $sizes]}]\
+ hold cells added, [dict size $touched] nets to route again"
+    global_route -end_incremental
+    set reports $::env(BLOCK_DIR)/reports
+    detailed_route -verbose 1 -output_drc $reports/eco_route_drc.rpt \
+      -droute_end_iter $::env(DRT_END_ITERATION)
+    check_placement -verbose
+    write_db $::env(BLOCK_DIR)/5_2_eco_route.odb
+  }
+  default {
+    error "ECO_STEP is $step, expected plan or apply"
+  }
+}

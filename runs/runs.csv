@@ -149,3 +149,8 @@ top-22,2026-12-22,d84c0bf,rtu_top,route,,,,,6,,,"DRT 1496 s (12 threads), violat
 top-22,2026-12-22,d84c0bf,rtu_top,eco,-0.0262,-0.230,-0.0191,,6,,,"-192.8 ps before the swaps; 1770 cells to SLVT for setup, 24 kept for hold, 7 slew drivers to SLVT; 6 slew pins at SS in the final report"
 top-22T,2026-12-22,trial,rtu_top,hold,-0.1009,-14.40,-0.0308,,,,,"top-22's hold database with repair_timing -setup by sizing only (no buffers) after the slew passes: 781 threshold swaps, 7 up-sizes, 3 chain cells changed; not kept, the ECO makes the same swaps after routing"
 top-22,2026-12-22,d84c0bf,rtu_top,signoff,-0.0187,-0.077,-0.0196,,,8292.1,32162,"slack: 12 setup endpoints at SS; hold at FF 29 endpoints; 6 slew pins at SS; IR VDD 5.03% VSS 4.95%; power 341.88 mW; LVS pass; DRC pass (1166 of 5829 windows); routing fails on 3 M6 spacings at the notch"
+top-23,2026-12-23,3c9e9dd,rtu_top,route,,,,,0,,,"top-22's hold database; M7 and M6 tracks within 72 nm plus a pitch of the notch's edge closed; DRT 1324 s (12 threads), violations 12425 -> 0 in 7 passes"
+top-23,2026-12-23,3c9e9dd,rtu_top,eco,-0.0261,,-0.0190,,0,,,"threshold swaps: 1778 cells to SLVT for setup, 24 kept for hold, 7 slew drivers to SLVT (figures after the swaps, by the routed ECO's plan session)"
+top-23A,2026-12-23,trial,rtu_top,eco_route,-0.0318,-0.275,-0.0053,,0,262420,,"first routed ECO, with the hold stage's planner: 10 cells sized, 110 hold cells, 241 nets rerouted; a hold cell at an input with room for part of a cell cost u_issue.head_key[6] 91.5 ps; the final stage re-applied the swap script over the resized cells; not kept"
+top-23,2026-12-23,3c9e9dd,rtu_top,eco_route,-0.0251,-0.165,0.0100,,0,262421,,"routed ECO 850 s: 10 cells sized up (setup and slew), 118 hold cells at 118 inputs (361 paths within 10 ps), 260 nets rerouted, DRT 315 -> 0; final report: setup only on input ports (worst register path -0.5 ps), no slew pin over 320 ps at SS"
+top-23,2026-12-23,3c9e9dd,rtu_top,signoff,-0.0047,-0.012,0.0084,,,8304.4,32162,"setup: 3 endpoints at SS, all from the input ray_valid; hold met at every corner; no slew pin over the limit; routing passes (no marker); LVS pass; DRC pass (1166 of 5829 windows); IR VDD 5.03% VSS 4.95%; power 341.89 mW; clocks: port skew 55.8 ps at TT, 48 clock pins over 60 ps"

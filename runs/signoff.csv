@@ -19,17 +19,17 @@ rtu_top,bench_cycles,1472
 rtu_top,bench_first_candidate_cycles,58
 rtu_top,bench_lanes,12
 rtu_top,bench_tests_per_kcycle,2400
-rtu_top,cell_area_um2,8292.13
+rtu_top,cell_area_um2,8304.37
 rtu_top,core_area_um2,577678
 rtu_top,die_area_um2,580995
 rtu_top,excepted_endpoints,336
 rtu_top,exceptions,16
-rtu_top,hold_slack_ns,-0.019572
+rtu_top,hold_slack_ns,0.008413
 rtu_top,max_delays_ns,16.0667
 rtu_top,period_ns,1.0667
-rtu_top,power_mw,341.88
-rtu_top,setup_slack_ns,-0.018712
+rtu_top,power_mw,341.885
+rtu_top,setup_slack_ns,-0.004697
 rtu_top,synth_cells,32162
 rtu_top,tests_per_lane_kcycle,200
 rtu_top,timed_endpoints,43396
-rtu_top,wire_length_um,1.16192e+06
+rtu_top,wire_length_um,1.16201e+06

@@ -29,78 +29,80 @@ views. Run lane-14 (commit df79f47, on a new machine) gave the same figures
 as lane-10, lane-11 and lane-12 at every stage, and a full `signoff run` on
 it reads OPEN: 25 checks pass, and its size is open (`runs/signoff.csv`,
 written by that run's `--record` with the same values as lane-10's;
-`runs/top_route_21.rst`). The top's sign-off of top-22 ran as `--only`
+`runs/top_route_21.rst`); it was run again on lane-14 after the lane's
+GDS was streamed anew with the same content but a new date (OPEN again,
+25 checks passing, size open; `runs/top_route_23.rst`). The top's sign-off of top-23 ran as `--only`
 runs with `--record`, which wrote the top's figures into
 `runs/signoff.csv` check by check (the clocks, LVS and DRC runs have no
 figure to record and report an error on the record item for that).
 
-The top was last built at commit d84c0bf on lane-14's views (run top-22,
-`runs/top_route_22.rst`). That commit repairs slew and capacitance once
-more in the hold stage, after its chains and on their global routes: on
-top-21 the chains' legalization had pushed the first loads of the shell
-loader's registers out of the crowded strip by the shell port, and the
-load-bus register `load_data[254]` then drove 34.5 fF at a 379 ps slew,
-the worst setup path and the worst slew pin. Top-22 reuses top-21's
-placement, tree and global route (their stages' inputs were unchanged),
-so its figures up to the global route are top-21's. Top-21 (commit
-8c3f07c, `runs/top_route_21.rst`) had made the scan flops resizable
-among SDFHx1 to x4, taken each lane's stall copy's clock from its own
-lane's clock net, made the first balance buffer of a leaf as strong as
-its driver, and held the tree's buffers from the resizer; the grid is
-commit 3c7d538's (the lanes' grid halo at 0.40 um). Top-22's figures:
+The top was last built at commit 3c9e9dd on lane-14's views (run top-23,
+`runs/top_route_23.rst`). That commit adds a routed ECO stage
+(`flow/top/eco_route.tcl`) after the ECO's threshold swaps: on the
+routed database with extracted parasitics it sizes up the slowest cell of
+each path near the setup limit and the drivers of nets near the slew
+limit, puts hold chains of whole cells at inputs whose setup slack takes
+them, and routes the touched nets again. It also closes the M7 and M6
+tracks by the notch's edges on which the router had left top-22's six
+spacing markers. Top-23 reuses top-22's placement, tree, global route and
+hold stage (their stages' inputs were unchanged but for a comment), so its
+figures up to the hold stage are top-22's (placement -107.9 ps, the tree
+-71.2 ps and hold -115.7 ps, on the global routes after the hold chains
+-157.0 ps setup and -30.7 ps hold). Top-23's figures:
 
-- Placement -107.9 ps with ideal clocks (TNS -0.255 ns; the aim is
-  -53 ps), three endpoints: the load bus into the bad-shell event
-  register and `cand_ready` into two stall copies; the tree -71.2 ps,
-  hold -115.7 ps; global route with no overflow (all top-21's). After the
-  hold stage and its two slew passes (251 and 43 nets, no chain cell
-  changed) -157.0 ps setup and -30.7 ps hold on the global routes, with
-  5 slew pins left (top-21: -145.8 ps, 39 pins). The detailed router
-  stops at its pass bound with 6 markers, M6 spacing between two nets
-  and the notch's obstruction at x = 434.5 um (top-21: none). After
-  extraction and the ECO's threshold swaps setup -26.2 ps (TNS
-  -0.230 ns) and hold -19.1 ps by the flow's own timing (top-21: -72.3
-  and -21.2 ps).
+- Detailed route: no marker left (1,324 s on 12 threads; top-22: 6 at
+  the notch). After the threshold swaps setup -26.1 ps and hold -19.0 ps
+  by the flow's own timing. The routed ECO (850 s) sized up 10 cells
+  (`load_data[215]` and `[251]`, four `load_id` registers and four
+  buffers) and put 118 hold cells at 118 inputs, among them the
+  broadcast registers' shared D pins, and routed 260 nets again without
+  a marker. The final report reads hold +10.0 ps, no pin over the slew
+  limit, and setup -25.1 ps only on input ports (`ray_valid`), whose
+  budgets sign-off counts otherwise.
 - Sign-off (`--only` runs with `--record`, each with its own `--out`,
-  `build/so22`): PASS lock, design, bench (16 of 16), coverage (lines
-  99.7%, branches 99.4%), mutants (93.3%, control 100%), size (32,162
-  synthesized cells), structure, equiv, rtl, crossings (9 of 9),
-  placement, grid, macros, gatesim (24 of 24), power (341.88 mW at TT on
-  the workload, each lane at its own 27.07 mW), LVS (7 of 7),
-  parasitics, corners (11 of 11), sdc (21 of 21), constrained (19 of 19)
-  and exceptions (3 of 3). Levels is open, since the lane's own run is
-  open on its size. Slack is open (29 of 36 items): setup -18.7 ps at SS
-  (12 of 21,569 endpoints, -0.077 ns in all; top-21: -72.3 ps), the load
-  bus from `u_shell_loader.load_data[215]` into lane 10; hold -19.6 ps
-  at FF (29 endpoints), -17.2 ps at TT (20) and -14.9 ps at SS (18) in
-  both modes (top-21: -21.5, -18.1 and -16.0 ps), all from the ray store
-  into the broadcast registers. Electrical is open on slew at SS only: 6
-  pins over 320 ps (top-21: 44 at SS, 20 at TT, 25 at FF), at most
-  355.5 ps, on the shell loader's `load_id` registers and their loads.
-  IR is open: VDD 5.03% (35.2 mV, at lane 11's supply node) and VSS
-  4.95% (34.6 mV, at lane 0's) against 2.5%, as on top-21; the analysis
-  puts each lane's 27.07 mW at one node, on the supply strap nearest the
-  lane's centre. Clocks passes 12 of 16 items: port skew passes at SS
-  (50.6 ps) and misses at TT (55.9 ps against 53.3 ps, 2 of 1,099 port
-  registers) and FF (54.7 ps, 2), the latest `lane_stall[11]`; clock-pin
-  slew reaches 175.4 ps at TT against 60 ps on 48 of 7,694 pins (top-21:
-  168.7 ps, 53 pins). Latency 0.888 ns at SS, skew 0.149 ns.
-- Routing and DRC, each in its own run: routing fails on three M6
-  spacing violations between wires and the notch's obstruction (the
-  detailed router's 6 markers, listed in `signoff/pending`); all its
-  other rule and connection items pass (4,182 s; wire length
-  1,161,900 um). DRC passes (3 of 3 items, 6,365 s at `-j 10`): the
-  check ran the deck on 1,166 of the die's 5,829 windows, a draw that
-  `--seed` changes, and left 305,450 markers in 19 rules that stock
-  blocks break too unjudged, as it says.
-- Own checks on top-22 (`make check-outline check-targets-lane
-  check-targets-top check-scan-top`, with `-o` on both final databases):
-  the outline check passes (aspect, notch, tiles, pins, layers); the lane
-  fills 60.0% of its core; SLVT is 10.2% of the top's own cells (5,933
-  of 57,932) and 14.6% of the block (196,469 of 1,346,528); the scan
-  flush passes on all six chains (four of 21,480 stages through the 12
-  lanes' 48 segments, one of 7,630 and one of 54 hub flops; 7,684 scan
-  flops on chains, the reset synchronizers' 10 flops exempt).
+  `build/so23`): PASS lock, design, size (32,162 synthesized cells),
+  structure, equiv, rtl, crossings (9 of 9), placement, grid, macros,
+  gatesim (24 of 24), parasitics, corners (11 of 11), sdc (21 of 21),
+  constrained (19 of 19) and exceptions (3 of 3). Hold passes in both
+  modes at every corner (worst +8.4 ps; top-22: -19.6 ps at FF), and
+  electrical passes (no slew pin over 320 ps; top-22: 6 at SS); both
+  report only that their pending rows are to be removed, as they now are.
+  Setup misses by 4.7 ps at SS on 3 of 21,569 endpoints (-0.012 ns in
+  all; top-22: -18.7 ps on 12), all `u_ray_intake.head_rays[0]` to `[2]`
+  from the input `ray_valid`. Clocks pass 12 of 16 items, as on top-22:
+  port skew 55.8 ps at TT and 54.7 ps at FF against 53.3 ps
+  (`lane_stall[11]`), clock-pin slew 175.4 ps at TT on 48 pins.
+  Routing passes (no marker; top-22: three M6 spacings at the notch),
+  LVS passes (7 of 7), and DRC passes on the check's draw of 1,166 of
+  5,829 windows, leaving 305,418 markers in 19 rules that stock blocks
+  break too unjudged, as it says.
+  Power passes (341.89 mW at TT on the workload, each lane at its own
+  27.07 mW), and IR is open as on top-22: VDD 5.03% at lane 11's supply
+  node and VSS 4.95% at lane 0's, against 2.5%; the top's own cells read
+  at most 2.43%. Levels is open, since the lane's own run is open on its
+  size. (A first power and IR run read the lanes with no power, while
+  the lane's sign-off folder was being rewritten; it was run again,
+  `runs/top_route_23.rst`.)
+  The function checks (bench, coverage, mutants, goals) read only the RTL
+  and the bench, which top-23 did not change; they stand from top-22's
+  sign-off (`runs/top_route_22.rst`).
+- Own checks on top-23 (`make check-outline check-targets-top
+  check-scan-top`, with `-o` on both final databases): the outline check
+  passes; SLVT is 10.2% of the top's own cells (5,941 of 58,050) and 14.6%
+  of the block (196,477 of 1,346,646); the scan flush passes on all six
+  chains (7,684 scan flops on chains, the reset synchronizers' 10 flops
+  exempt). Flat timing (`make flat-timing` with
+  `FLAT_DIR=build/flat_timing23` and the top's netlist and SPEFs from
+  `build/so23/timing`, the lane's from its new sign-off; 1,161 s at SS
+  and 817 s at FF, one corner at a time) reads as on top-22: setup
+  -66.2 ps at SS (the broadcast into lane 8's `origin[9]`), hold -66.5 ps
+  at SS and -43.9 ps at FF (into `u_sort.record_exit`); the load bus
+  -26.3 ps into lanes 2 and 3 and +8.4 ps into lanes 10 and 11; the stall
+  path +291.4 ps setup and +83.4 ps hold at FF; compute-domain skew
+  205.6 ps at SS and 149.8 ps at FF.
+
+Top-22 (commit d84c0bf, `runs/top_route_22.rst`) had these figures:
+
 - Flat timing (`make flat-timing` with `FLAT_DIR=build/flat_timing22`,
   `FLAT_TOP_NETLIST` and the top's SPEFs from the sign-off run
   `build/so22/timing`, and lane-14's from its sign-off; 898 s at SS and
@@ -115,6 +117,11 @@ commit 3c7d538's (the lanes' grid halo at 0.40 um). Top-22's figures:
   149.8 ps at FF against 100 ps (top-21: 212.0 and 154.2 ps). 8,939
   drivers have no parasitics and 4,082 part of them: a net that crosses
   a lane's edge keeps only its driver's side.
+- Sign-off of top-22: setup -18.7 ps at SS on the load bus, hold -19.6 ps
+  at FF from the ray store into the broadcast registers, 6 slew pins at
+  SS, IR VDD 5.03% and VSS 4.95% at the lanes' supply nodes, routing
+  failing on the router's 6 markers at the notch; DRC passed on the
+  check's draw of 1,166 of 5,829 windows.
 
 The earlier tops: top-21 (commit 8c3f07c, `runs/top_route_21.rst`) read
 setup -72.3 ps and hold -21.5 ps at sign-off, with 44 slew pins at SS and
@@ -138,69 +145,48 @@ others from the run named.
 | lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
 | top setup slack at placement | within 5% of the period (-53 ps) | -107.9 ps, 3 endpoints (top-19: -76.1 ps, top-17: -53.3 ps) | top-21, ideal clocks, SS |
 | top slack after the tree | met at SS and FF | setup -71.2 ps, hold -115.7 ps (top-19: -88.4 ps, -182.7 ps) | top-21, placement parasitics |
-| top slack, routed | met at SS and FF | setup -18.7 ps at SS (12 of 21,569 endpoints, -0.077 ns in all); hold -19.6 ps at FF (29 endpoints), -17.2 ps at TT (20) and -14.9 ps at SS (18); top-21: -72.3 ps and -21.5 ps; top-16: -31.7 ps and -5.0 ps | sign-off of top-22 (`--only` run with `--record`, SPEF of sign-off's own extraction) |
+| top slack, routed | met at SS and FF | setup -4.7 ps at SS (3 of 21,569 endpoints, -0.012 ns in all, from the input `ray_valid`); hold met, worst +8.4 ps; top-22: -18.7 ps and -19.6 ps; top-21: -72.3 ps and -21.5 ps | sign-off of top-23 (`--only` run with `--record`, SPEF of sign-off's own extraction) |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10, lane-12 and lane-14 |
 | lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10, lane-12 and lane-14 |
 | lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10 and lane-14, `scripts/check_targets.tcl` |
-| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-22, `scripts/check_outline.tcl` |
+| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-23, `scripts/check_outline.tcl` |
 | channels | at most 12 um | 8.208 um between columns, 8.910 um between rows | top-12 floorplan |
-| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 10.2% (5,933 of 57,932); block 14.6% (196,469 of 1,346,528) | lane-14 and top-22, `scripts/check_targets.tcl` |
-| clock skew | at most 100 ps across the hierarchy | 205.7 ps at SS and 149.8 ps at FF across the hierarchy (top-21: 212.0 and 154.2 ps); lane alone 53.9 ps (latency 322 ps) | flat timing of top-22 and lane-14; sign-off of lane-10 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top VDD 5.03% and VSS 4.95% at the lanes' supply nodes, where the analysis puts each lane's whole current (fails; top-19: VDD 15.08%), the top's own cells at most 2.4% on top-21 | sign-off of lane-10; sign-off of top-22 (top-21 for the top's own cells) |
+| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 10.2% (5,941 of 58,050); block 14.6% (196,477 of 1,346,646) | lane-14 and top-23, `scripts/check_targets.tcl` |
+| clock skew | at most 100 ps across the hierarchy | 205.6 ps at SS and 149.8 ps at FF across the hierarchy (top-22: 205.7 and 149.8 ps; top-21: 212.0 and 154.2 ps); lane alone 53.9 ps (latency 322 ps) | flat timing of top-23 and lane-14; sign-off of lane-10 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top VDD 5.03% and VSS 4.95% at the lanes' supply nodes, where the analysis feeds each lane's current in at the middle of its supply straps (fails; top-19: VDD 15.08%), the top's own cells at most 2.43% | sign-off of lane-10; sign-off of top-23 |
 | lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10, lane-12 and lane-14 |
-| top power | (none) | 341.88 mW at TT on the workload, the 12 lanes at their own 27.07 mW each | sign-off of top-22 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10 to lane-14, top-12 to top-22, `scripts/scan_flush.py` |
+| top power | (none) | 341.89 mW at TT on the workload, the 12 lanes at their own 27.07 mW each | sign-off of top-23 |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10 to lane-14, top-12 to top-23, `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top's setup (top-22): -18.7 ps at SS on 12 endpoints, the load bus
-  from the shell loader's `load_data[215]` into lane 10: an SDFHx1 (in
-  SLVT) drives 21.3 fF at a 236 ps slew into an inverter and a chain of
-  wire buffers to the far arm. The hold stage's slew repair leaves that
-  register within its margin, and nothing after placement sizes it for
-  setup. The flow's own final report reads `ray_valid` into
-  `u_ray_intake.head_rays[2]` (-26.2 ps) and `cand_ready` into
-  `u_issue.next_key[13]` (-20.1 ps) worst; sign-off counts those input
-  budgets otherwise. Sizing for setup after the hold stage's slew passes
-  read -100.9 against -157.0 ps on the global routes, but changed three
-  chain cells and was not kept (`runs/top_route_22.rst`).
+- The top's setup (top-23): -4.7 ps at SS on 3 endpoints,
+  `u_ray_intake.head_rays[0]` to `[2]` from the input `ray_valid`, whose
+  budget takes 0.427 ns after the clock reaches the port's register. The
+  path runs through two of the placer's buffers to an INVx1 that takes
+  75.5 ps driving 2.1 fF, then a NOR2x2 at a 78.7 ps slew; the routed ECO
+  sizes only the slowest-slewing cell of a path, here the NOR2x2, which
+  has no stronger master. The flow's own final report reads this path
+  -25.1 ps with its own input budget.
 - The top's placement misses its aim: -107.9 ps with ideal clocks
   (top-21, shared by top-22), against -53 ps, on three endpoints: the
   load bus into the bad-shell event register `u_ctrl_regs.counted[6]`
   over three long wires, and `cand_ready` into the stall copies of lanes
   0 and 1.
-- The top's hold: -19.6 ps at FF on 29 endpoints, all from the ray store
-  into the broadcast registers. Each broadcast bit multiplexes eight
-  ray-store entries with equally short paths; the hold stage puts one
-  chain a round on one entry's branch, since on the global routes the
-  shared inputs by the register lack the setup slack for a whole chain
-  (61.1 ps at `bcast_tmin[4]/D` there, 146.2 ps after extraction), and
-  three rounds do not cover eight branches (`runs/top_route_22.rst`).
-  Not yet tried: a partial chain at the shared input, or a hold stage on
-  the extracted routes.
-- Slew at the top: 6 pins over the 320 ps limit at SS (top-22; TT and FF
-  pass), on the shell loader's `load_id` registers and their loads in the
-  strip by the shell port, which the hold stage's second slew pass leaves
-  over the limit after its own legalization.
-- The detailed router leaves 6 markers on top-22 at its pass bound: M6
-  spacing between the nets `load_data[258]` and `shell_data[23]` and the
-  notch's obstruction, whose west edge stands at x = 434.538 um. Running
-  the router again on the routed database kept the same 6 after a pass.
-  Sign-off's routing check fails on them (3 places, listed in
-  `signoff/pending`); top-21 had none. The obstruction is the notch's
-  keep-out, not drawn metal, but the top's abstract leaves the notch free
-  for the chip, so the wires must keep their spacing from its edge.
-- IR drop at the top: VDD 5.03% and VSS 4.95% against 2.5% (top-22, as
-  top-21; top-19: VDD 15.08%, on a rail that the grid now reaches). The
-  worst nodes are the lanes' supply terminals, and the analysis puts each
-  lane's whole 27.07 mW (38.7 mA) at one node: on the supply strap
-  nearest the lane's centre (lane 11's VDD at (791.592, 87.21 um), its
-  centre at (793.37, 87.21 um); lane 0's VSS likewise), where the lane
-  draws it along 25 straps of each rail. The top's own cells read at most
-  2.4% on top-21. How far the top's grid drops at the lanes' straps with
-  the current spread over them was not computed.
-- The top's clocks (top-22): port skew 55.9 ps at TT and 54.7 ps at FF
+- IR drop at the top: VDD 5.03% and VSS 4.95% against 2.5% (top-23, as
+  top-22 and top-21; top-19: VDD 15.08%, on a rail that the grid now
+  reaches). The worst nodes are the lanes' supply terminals; the top's
+  own cells read at most 2.43%. Read in OpenROAD's power-grid source,
+  which the check runs, and not measured: an instance's supply pin gets
+  one node at the pin's average position, joined by 1 mOhm edges to a
+  node at the middle of each of the pin's shapes. Each lane's 27.07 mW
+  (38.7 mA) thus enters the top's grid at the middle of its 26 M5 supply
+  straps, on one row across the lane (lane 11's node at (791.592,
+  87.21 um), its centre at (793.37, 87.21 um)), where the lane draws it
+  along the straps' 155 um. How far the drop falls with the current
+  spread along them has not been computed.
+- The top's clocks (top-23, as top-22): port skew 55.8 ps at TT and 54.7 ps at FF
   against 53.3 ps, on two registers each, the worst the stall copy of
   lane 11, late; at SS the stall copy of lane 0 is the farthest, 50.6 ps
   early. The balance brings each stall copy within 20 ps of the hub's
@@ -209,7 +195,7 @@ What is open:
   pins, on gated leaves whose registers stand in a strip 127 um long along
   the channel between lane rows 0 and 1; a smaller sink-cluster diameter
   did not reach those leaves and was not kept.
-- DRC at the top passed on top-22 on the check's draw of 1,166 of 5,829
+- DRC at the top passed on top-23 on the check's draw of 1,166 of 5,829
   windows; the other windows were not checked in that run.
 - The OpenROAD crash is avoided, not understood: on top-18's netlist a
   session that timed global routes after netlist edits crashed in the
@@ -230,16 +216,16 @@ What is open:
   (`runs/top_route_20.rst`). A top trial on lane-13's early views still
   missed setup by 279.8 ps on the load bus after the hold stage, so the
   pins' load is not what limits that bus.
-- Flat timing (top-22, `build/flat_timing22/summary.txt`) reads hold
+- Flat timing (top-23, `build/flat_timing23/summary.txt`) reads hold
   worse than the top's sign-off with the lane's views: -66.5 ps at SS and
-  -43.9 ps at FF against -14.9 and -19.6 ps, into the sort network's
-  `u_sort.record_exit` registers, as on top-21 (-67.5 and -44.6 ps).
-  Setup reads -66.0 ps, the broadcast into lanes 8 to 11, against the
-  top's sign-off's -18.7 ps on the load bus. A net that
+  -43.9 ps at FF against +16.3 and +8.4 ps, into the sort network's
+  `u_sort.record_exit` registers, as on top-22 and top-21 (-67.5 and
+  -44.6 ps). Setup reads -66.2 ps, the broadcast into lanes 8 to 11,
+  against the top's sign-off's -4.7 ps on the input `ray_valid`. A net that
   crosses a lane's edge keeps only its driver's side of the parasitics,
   which makes hold read worse than it is by that side's wire delay; the
   rest of the difference was not explained. The compute-domain skew
-  across the hierarchy is 205.7 ps at SS and 149.8 ps at FF against
+  across the hierarchy is 205.6 ps at SS and 149.8 ps at FF against
   100 ps: the hub's registers are clocked up to 986 ps at SS and the
   lanes' from 781 ps.
 - The lane's hold at sign-off is +0.085 ps, which leaves no margin for the
@@ -269,7 +255,10 @@ What is open:
   and `flow/top/detail_route.tcl` repeat the shape of the shared stages,
   the first with the lane stand-ins (`flow/top/routes.tcl`) and a second
   clock balance, the second with a bounded pass count; the hold stage
-  (`flow/top/hold.tcl`) repeats the stage reports of the others.
+  (`flow/top/hold.tcl`) repeats the stage reports of the others. The
+  routed ECO (`flow/top/eco_route.tcl`) repeats the slew report reading of
+  `flow/top/eco.tcl` and the path reading of `flow/top/hold_fix.tcl`;
+  sharing them would change those stages' scripts and run them again.
 - `make signoff` and `make own-checks` have not run end to end.
 - At the top, legalization and the clock tree go through two wrappers in
   `flow/top/open.tcl` (a 300 um legalization window, and macro clusters of

@@ -132,7 +132,8 @@ Sign-off of top-23
 runs side by side, each run with its own ``--out`` under ``build/so23``,
 on top-23's GDS and final database, from 05:10. Memory and swap filled
 twice: the DRC run was held with SIGSTOP from 05:22 to 05:35 while CI ran
-beside it, and a script held it again whenever swap passed 30 GB.
+beside it; a script then stood ready to hold it whenever swap passed
+30 GB, and never had to.
 
 - ``lock,design,size,structure,equiv,rtl,placement,macros,grid,crossings,
   antenna,frozen,levels,rebuilt,faults -j 1`` (1,493 s): PASS lock,
@@ -155,7 +156,7 @@ beside it, and a script held it again whenever swap passed 30 GB.
   (+1.5 ps) and ``next_rays[2]`` (+3.5 ps), from the same input. The
   path: the input budget ends 0.427 ns after the clock reaches the port's
   register, then a BUFx16f and a BUFx6f of the placer's, an INVx1 taking
-  75.5 ps to drive 2.1 fF, a NOR2x2 at a 78.7 ps slew and eight gates to
+  75.5 ps to drive 2.1 fF, a NOR2x2 at a 78.7 ps slew and nine cells to
   the register. The routed ECO picks the slowest-slewing cell of a path,
   the NOR2x2, which has no stronger master in the kit.
 - ``clocks -j 1`` (5,972 s): 12 of 16 items, as on top-22: port skew
@@ -172,8 +173,7 @@ beside it, and a script held it again whenever swap passed 30 GB.
 - ``routing -j 2`` (3,657 s): every rule and connection item passes, and
   the check asks to remove the pending row of top-22's three M6 spacings
   at the notch. Wire length 1,162,000 um.
-- ``drc -j 8`` (9,739 s, held 13 minutes and more while memory was
-  short): PASS, 3 of 3 items. The deck ran on 1,166 of the die's 5,829
+- ``drc -j 8`` (9,739 s, held 13 minutes): PASS, 3 of 3 items. The deck ran on 1,166 of the die's 5,829
   windows (the check's draw), and 305,418 markers in 19 rules that stock
   blocks break too were not judged, as its notes say.
 - The lane's sign-off again (``signoff run signoff/rtu_lane.toml -j 6

@@ -180,12 +180,9 @@ def face_root_flags(p00, p10, p01, p11, tmin, tmax):
 
     s = f19_sqrt(disc)
     q = f19_sub(h, s) if h & F19.sign_bit else f19_add(h, s)
-    dx01 = f19_abs(f19_sub(p01[0], p00[0]))
-    dy01 = f19_abs(f19_sub(p01[1], p00[1]))
-    c = 0 if f19_le(dy01, dx01) else 1
-    e = f19_sub(p10[c], p00[c])
-    d0 = f19_sub(p01[c], p00[c])
-    dd = f19_sub(f19_sub(p11[c], p10[c]), d0)
+    e = [f19_sub(p10[c], p00[c]) for c in range(2)]
+    d0 = [f19_sub(p01[c], p00[c]) for c in range(2)]
+    dd = [f19_sub(f19_sub(p11[c], p10[c]), d0[c]) for c in range(2)]
     ez = f19_sub(p10[2], p00[2])
     dz0 = f19_sub(p01[2], p00[2])
     ddz = f19_sub(f19_sub(p11[2], p10[2]), dz0)
@@ -193,11 +190,12 @@ def face_root_flags(p00, p10, p01, p11, tmin, tmax):
     flags = []
     times = []
     for u in (f19_div(q, a), f19_div(f0, q)):
-        x0 = f19_add(p00[c], f19_mul(u, e))
-        dx = f19_add(d0, f19_mul(u, dd))
+        x0 = [f19_add(p00[c], f19_mul(u, e[c])) for c in range(2)]
+        dx = [f19_add(d0[c], f19_mul(u, dd[c])) for c in range(2)]
+        c = 0 if f19_le(f19_abs(dx[1]), f19_abs(dx[0])) else 1
         z0 = f19_add(p00[2], f19_mul(u, ez))
         dz = f19_add(dz0, f19_mul(u, ddz))
-        v = f19_div(f19_neg(x0), dx)
+        v = f19_div(f19_neg(x0[c]), dx[c])
         t = f19_add(z0, f19_mul(v, dz))
         flags.append(in_unit_range(u) and in_unit_range(v) and f19_le(tmin, t) and f19_le(t, tmax))
         times.append(t)
@@ -787,8 +785,9 @@ def zero_q_sides(case, leaves):
     are placed so that m = Fa + Fb is exactly zero too. Then h, D and q are
     zero. Coordinates are multiples of 1/4, which keeps every product exact. The zero side alternates from lane to lane and from leaf
     to leaf. Each shell is kept only when the side solved just before
-    the zero side crosses the rays at its root u1, and the rays' interval
-    comes from an even number of roots.
+    the zero side crosses the rays at its root u2, and the rays' interval
+    comes from an even number of roots. That side's root u1 is u = 1 within
+    rounding, at the edge it shares with the zero side, so u1 is never valid.
     """
     rng = case.rng
 
@@ -824,7 +823,7 @@ def zero_q_sides(case, leaves):
             points = [transform_vertex(probe, vertex) for vertex in shell.vertices()]
             crossing = face_root_flags(*(points[i] for i in FACES[zero_side - 1]), probe.tmin, probe.tmax)
             roots = [t for face in FACES for t in face_roots(*(points[i] for i in face), probe.tmin, probe.tmax)]
-            if crossing[0] and len(roots) % 2 == 0:
+            if crossing[1] and len(roots) % 2 == 0:
                 shells.append(make_shell([add(base, v) for v in low], [add(base, v) for v in high]))
         rays = [make_ray(add(base, (0.0, 0.0, start)), (0.0, 0.0, speed))
                 for start, speed in ((-8.0, 1.0), (-5.0, 2.0), (-11.0, 0.5), (-3.0, 1.0),
@@ -902,6 +901,22 @@ def short_leaves(case):
         case.bundle_leaf(1, 1, 0.0, {1: 1.0})
 
 
+def face_axis(case):
+    """One shell and one ray whose minimum-cap root needs v solved along the other axis than at u = 0.
+
+    In the ray's frame the cap's segment from edge v0-v1 to v2 runs mostly
+    along x at u = 0 but almost along y at the root (u = 0.44), where its x
+    extent is near zero. The ray crosses the maximum cap at t = 3.8485 and the
+    minimum cap at t = 4.3671.
+    """
+    low = ((0x3FC49E87, 0xBD660B3A, 0x3FA5A608), (0x3F8D4DF4, 0x3FAFC99E, 0x3FC3922C),
+           (0x3F101833, 0x3EA9A241, 0x3EB2961B))
+    high = ((0x3F9CBCC0, 0xBF044712, 0x3FB58D6E), (0x3F601254, 0x3F848670, 0x3FCF3E1B),
+            (0x3EC91795, 0x3DA39452, 0x3ED55183))
+    ray = Ray((0xC036F3F9, 0xBF3AB9EB, 0xBE0FA55F), (0x3F6A2D0B, 0x3E912DAE, 0x3E935B16), 0x00000000, 0x7F800000, 0)
+    case.add_leaf([ray], [Shell(low, high, 0)])
+
+
 CASES = (
     ("basic", 11, basic),
     ("workload", 12, workload),
@@ -914,6 +929,7 @@ CASES = (
     ("short", 19, short_leaves),
     ("sides", 20, sides),
     ("lanes", 21, rotated_lanes),
+    ("axis", 22, face_axis),
 )
 
 

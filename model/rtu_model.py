@@ -406,14 +406,11 @@ def face_roots(p00, p10, p01, p11, tmin, tmax):
         q = f19_add(h, s)
     u_roots = (f19_div(q, a), f19_div(f0, q))
 
-    # Solve v along the axis with the longer edge from P00 to P01
-    dx01 = f19_abs(f19_sub(p01[0], p00[0]))
-    dy01 = f19_abs(f19_sub(p01[1], p00[1]))
-    c = 0 if f19_le(dy01, dx01) else 1
-    e = f19_sub(p10[c], p00[c])
-    d0 = f19_sub(p01[c], p00[c])
-    d1 = f19_sub(p11[c], p10[c])
-    dd = f19_sub(d1, d0)
+    # Solve v at each root along the axis on which the segment is longer
+    e = [f19_sub(p10[c], p00[c]) for c in range(2)]
+    d0 = [f19_sub(p01[c], p00[c]) for c in range(2)]
+    d1 = [f19_sub(p11[c], p10[c]) for c in range(2)]
+    dd = [f19_sub(d1[c], d0[c]) for c in range(2)]
     ez = f19_sub(p10[2], p00[2])
     dz0 = f19_sub(p01[2], p00[2])
     dz1 = f19_sub(p11[2], p10[2])
@@ -421,11 +418,12 @@ def face_roots(p00, p10, p01, p11, tmin, tmax):
 
     roots = []
     for u in u_roots:
-        x0 = f19_add(p00[c], f19_mul(u, e))
-        dx = f19_add(d0, f19_mul(u, dd))
+        x0 = [f19_add(p00[c], f19_mul(u, e[c])) for c in range(2)]
+        dx = [f19_add(d0[c], f19_mul(u, dd[c])) for c in range(2)]
+        c = 0 if f19_le(f19_abs(dx[1]), f19_abs(dx[0])) else 1
         z0 = f19_add(p00[2], f19_mul(u, ez))
         dz = f19_add(dz0, f19_mul(u, ddz))
-        v = f19_div(f19_neg(x0), dx)
+        v = f19_div(f19_neg(x0[c]), dx[c])
         t = f19_add(z0, f19_mul(v, dz))
         if in_unit_range(u) and in_unit_range(v) and f19_le(tmin, t) and f19_le(t, tmax):
             roots.append(t)

@@ -7,7 +7,7 @@ module rtu_lane_ctrl #(
   localparam int U_FIRST = Q_STAGE + 1 > EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES
                          ? Q_STAGE + 1 : EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES,
   localparam int U_STAGE = U_FIRST + rtu_pkg::F19_DIV_STAGES,
-  localparam int V_FIRST = U_STAGE + 2,
+  localparam int V_FIRST = U_STAGE + 3,
   localparam int V_STAGE = V_FIRST + rtu_pkg::F19_DIV_STAGES,
   localparam int CHECK_STAGE = V_STAGE + 2
 ) (

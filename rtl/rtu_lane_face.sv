@@ -8,7 +8,7 @@ module rtu_lane_face #(
   localparam int U_FIRST = Q_STAGE + 1 > EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES
                          ? Q_STAGE + 1 : EDGE_STAGE + 4 - rtu_pkg::F19_DIV_STAGES,
   localparam int U_STAGE = U_FIRST + rtu_pkg::F19_DIV_STAGES,
-  localparam int V_FIRST = U_STAGE + 2,
+  localparam int V_FIRST = U_STAGE + 3,
   localparam int V_STAGE = V_FIRST + rtu_pkg::F19_DIV_STAGES,
   localparam int CHECK_STAGE = V_STAGE + 2
 ) (
@@ -546,16 +546,49 @@ module rtu_lane_face #(
     end
   end
 
-  // Axis choice, ddz
-  logic        axis_x;
+  // e, d1 and ddz along x and y
+  logic [18:0] ex_difference;
+  logic [18:0] ey_difference;
+  logic [18:0] d1x_difference;
+  logic [18:0] d1y_difference;
   logic [18:0] ddz_difference;
-  logic [18:0] p10c;
-  logic [18:0] p11c;
-  logic [18:0] p00c [EDGE_STAGE + 1:U_STAGE];
-  logic [18:0] d0 [EDGE_STAGE + 1:U_STAGE];
+  logic [18:0] d1x;
+  logic [18:0] d1y;
+  logic [18:0] p00x [EDGE_STAGE + 1:U_STAGE];
+  logic [18:0] p00y [EDGE_STAGE + 1:U_STAGE];
+  logic [18:0] d0x [EDGE_STAGE + 1:U_STAGE];
+  logic [18:0] d0y [EDGE_STAGE + 1:U_STAGE];
+  logic [18:0] ex [EDGE_STAGE + 1:U_STAGE - 1];
+  logic [18:0] ey [EDGE_STAGE + 1:U_STAGE - 1];
   logic [18:0] ddz [EDGE_STAGE + 1:U_STAGE - 1];
 
-  assign axis_x = less_equal({1'b0, dy01[17:0]}, {1'b0, dx01[17:0]});
+  rtu_f19_add u_ex (
+    .a(x10),
+    .b(x00),
+    .subtract(1'b1),
+    .y(ex_difference)
+  );
+
+  rtu_f19_add u_ey (
+    .a(y10),
+    .b(y00),
+    .subtract(1'b1),
+    .y(ey_difference)
+  );
+
+  rtu_f19_add u_d1x (
+    .a(x11),
+    .b(x10),
+    .subtract(1'b1),
+    .y(d1x_difference)
+  );
+
+  rtu_f19_add u_d1y (
+    .a(y11),
+    .b(y10),
+    .subtract(1'b1),
+    .y(d1y_difference)
+  );
 
   rtu_f19_add u_ddz (
     .a(dz1),
@@ -566,55 +599,42 @@ module rtu_lane_face #(
 
   always_ff @(posedge clk) begin
     if (stage_enable[EDGE_STAGE + 1]) begin
-      p00c[EDGE_STAGE + 1] <= axis_x ? x00 : y00;
-      p10c <= axis_x ? x10 : y10;
-      p11c <= axis_x ? x11 : y11;
-      d0[EDGE_STAGE + 1] <= axis_x ? dx01 : dy01;
+      p00x[EDGE_STAGE + 1] <= x00;
+      p00y[EDGE_STAGE + 1] <= y00;
+      d0x[EDGE_STAGE + 1] <= dx01;
+      d0y[EDGE_STAGE + 1] <= dy01;
+      ex[EDGE_STAGE + 1] <= ex_difference;
+      ey[EDGE_STAGE + 1] <= ey_difference;
+      d1x <= d1x_difference;
+      d1y <= d1y_difference;
       ddz[EDGE_STAGE + 1] <= ddz_difference;
     end
   end
 
-  // e and d1
-  logic [18:0] e_difference;
-  logic [18:0] d1_difference;
-  logic [18:0] e [EDGE_STAGE + 2:U_STAGE - 1];
-  logic [18:0] d1;
+  // dd along x and y
+  logic [18:0] ddx_difference;
+  logic [18:0] ddy_difference;
+  logic [18:0] ddx [EDGE_STAGE + 2:U_STAGE - 1];
+  logic [18:0] ddy [EDGE_STAGE + 2:U_STAGE - 1];
 
-  rtu_f19_add u_e (
-    .a(p10c),
-    .b(p00c[EDGE_STAGE + 1]),
+  rtu_f19_add u_ddx (
+    .a(d1x),
+    .b(d0x[EDGE_STAGE + 1]),
     .subtract(1'b1),
-    .y(e_difference)
+    .y(ddx_difference)
   );
 
-  rtu_f19_add u_d1 (
-    .a(p11c),
-    .b(p10c),
+  rtu_f19_add u_ddy (
+    .a(d1y),
+    .b(d0y[EDGE_STAGE + 1]),
     .subtract(1'b1),
-    .y(d1_difference)
+    .y(ddy_difference)
   );
 
   always_ff @(posedge clk) begin
     if (stage_enable[EDGE_STAGE + 2]) begin
-      e[EDGE_STAGE + 2] <= e_difference;
-      d1 <= d1_difference;
-    end
-  end
-
-  // dd
-  logic [18:0] dd_difference;
-  logic [18:0] dd [EDGE_STAGE + 3:U_STAGE - 1];
-
-  rtu_f19_add u_dd (
-    .a(d1),
-    .b(d0[EDGE_STAGE + 2]),
-    .subtract(1'b1),
-    .y(dd_difference)
-  );
-
-  always_ff @(posedge clk) begin
-    if (stage_enable[EDGE_STAGE + 3]) begin
-      dd[EDGE_STAGE + 3] <= dd_difference;
+      ddx[EDGE_STAGE + 2] <= ddx_difference;
+      ddy[EDGE_STAGE + 2] <= ddy_difference;
     end
   end
 
@@ -636,35 +656,32 @@ module rtu_lane_face #(
     end
   end
 
-  for (genvar s = EDGE_STAGE + 2; s <= U_STAGE; s++) begin : g_carry_p00c
+  for (genvar s = EDGE_STAGE + 2; s <= U_STAGE; s++) begin : g_carry_p00
     always_ff @(posedge clk) begin
       if (stage_enable[s]) begin
-        p00c[s] <= p00c[s - 1];
-        d0[s] <= d0[s - 1];
+        p00x[s] <= p00x[s - 1];
+        p00y[s] <= p00y[s - 1];
+        d0x[s] <= d0x[s - 1];
+        d0y[s] <= d0y[s - 1];
       end
     end
   end
 
-  for (genvar s = EDGE_STAGE + 2; s < U_STAGE; s++) begin : g_carry_ddz
+  for (genvar s = EDGE_STAGE + 2; s < U_STAGE; s++) begin : g_carry_e
     always_ff @(posedge clk) begin
       if (stage_enable[s]) begin
+        ex[s] <= ex[s - 1];
+        ey[s] <= ey[s - 1];
         ddz[s] <= ddz[s - 1];
       end
     end
   end
 
-  for (genvar s = EDGE_STAGE + 3; s < U_STAGE; s++) begin : g_carry_e
+  for (genvar s = EDGE_STAGE + 3; s < U_STAGE; s++) begin : g_carry_dd
     always_ff @(posedge clk) begin
       if (stage_enable[s]) begin
-        e[s] <= e[s - 1];
-      end
-    end
-  end
-
-  for (genvar s = EDGE_STAGE + 4; s < U_STAGE; s++) begin : g_carry_dd
-    always_ff @(posedge clk) begin
-      if (stage_enable[s]) begin
-        dd[s] <= dd[s - 1];
+        ddx[s] <= ddx[s - 1];
+        ddy[s] <= ddy[s - 1];
       end
     end
   end
@@ -677,26 +694,42 @@ module rtu_lane_face #(
 
   for (genvar r = 0; r < 2; r++) begin : g_root
     // Products with u
-    logic [18:0] ue_product;
-    logic [18:0] udd_product;
+    logic [18:0] uex_product;
+    logic [18:0] uey_product;
+    logic [18:0] uddx_product;
+    logic [18:0] uddy_product;
     logic [18:0] uez_product;
     logic [18:0] uddz_product;
-    logic [18:0] ue;
-    logic [18:0] udd;
+    logic [18:0] uex;
+    logic [18:0] uey;
+    logic [18:0] uddx;
+    logic [18:0] uddy;
     logic [18:0] uez;
     logic [18:0] uddz;
     logic        u_ok [U_STAGE:V_STAGE - 1];
 
-    rtu_f19_mul u_ue (
+    rtu_f19_mul u_uex (
       .a(u[r]),
-      .b(e[U_STAGE - 1]),
-      .y(ue_product)
+      .b(ex[U_STAGE - 1]),
+      .y(uex_product)
     );
 
-    rtu_f19_mul u_udd (
+    rtu_f19_mul u_uey (
       .a(u[r]),
-      .b(dd[U_STAGE - 1]),
-      .y(udd_product)
+      .b(ey[U_STAGE - 1]),
+      .y(uey_product)
+    );
+
+    rtu_f19_mul u_uddx (
+      .a(u[r]),
+      .b(ddx[U_STAGE - 1]),
+      .y(uddx_product)
+    );
+
+    rtu_f19_mul u_uddy (
+      .a(u[r]),
+      .b(ddy[U_STAGE - 1]),
+      .y(uddy_product)
     );
 
     rtu_f19_mul u_uez (
@@ -713,36 +746,56 @@ module rtu_lane_face #(
 
     always_ff @(posedge clk) begin
       if (stage_enable[U_STAGE]) begin
-        ue <= ue_product;
-        udd <= udd_product;
+        uex <= uex_product;
+        uey <= uey_product;
+        uddx <= uddx_product;
+        uddy <= uddy_product;
         uez <= uez_product;
         uddz <= uddz_product;
         u_ok[U_STAGE] <= unit_range(u[r]);
       end
     end
 
-    // Point on the segment and its direction
-    logic [18:0] x0_sum;
-    logic [18:0] dx_sum;
+    // Point on the segment and its direction, along x and y
+    logic [18:0] x0x_sum;
+    logic [18:0] x0y_sum;
+    logic [18:0] dxx_sum;
+    logic [18:0] dxy_sum;
     logic [18:0] z0_sum;
     logic [18:0] dz_sum;
-    logic [18:0] x0;
-    logic [18:0] dx;
+    logic [18:0] x0x;
+    logic [18:0] x0y;
+    logic [18:0] dxx;
+    logic [18:0] dxy;
     logic [18:0] z0 [U_STAGE + 1:V_STAGE];
     logic [18:0] dz [U_STAGE + 1:V_STAGE - 1];
 
-    rtu_f19_add u_x0 (
-      .a(p00c[U_STAGE]),
-      .b(ue),
+    rtu_f19_add u_x0x (
+      .a(p00x[U_STAGE]),
+      .b(uex),
       .subtract(1'b0),
-      .y(x0_sum)
+      .y(x0x_sum)
     );
 
-    rtu_f19_add u_dx (
-      .a(d0[U_STAGE]),
-      .b(udd),
+    rtu_f19_add u_x0y (
+      .a(p00y[U_STAGE]),
+      .b(uey),
       .subtract(1'b0),
-      .y(dx_sum)
+      .y(x0y_sum)
+    );
+
+    rtu_f19_add u_dxx (
+      .a(d0x[U_STAGE]),
+      .b(uddx),
+      .subtract(1'b0),
+      .y(dxx_sum)
+    );
+
+    rtu_f19_add u_dxy (
+      .a(d0y[U_STAGE]),
+      .b(uddy),
+      .subtract(1'b0),
+      .y(dxy_sum)
     );
 
     rtu_f19_add u_z0 (
@@ -761,10 +814,26 @@ module rtu_lane_face #(
 
     always_ff @(posedge clk) begin
       if (stage_enable[U_STAGE + 1]) begin
-        x0 <= x0_sum;
-        dx <= dx_sum;
+        x0x <= x0x_sum;
+        x0y <= x0y_sum;
+        dxx <= dxx_sum;
+        dxy <= dxy_sum;
         z0[U_STAGE + 1] <= z0_sum;
         dz[U_STAGE + 1] <= dz_sum;
+      end
+    end
+
+    // Axis of this root: x unless the segment is longer along y at u
+    logic        axis_x;
+    logic [18:0] x0;
+    logic [18:0] dx;
+
+    assign axis_x = less_equal({1'b0, dxy[17:0]}, {1'b0, dxx[17:0]});
+
+    always_ff @(posedge clk) begin
+      if (stage_enable[U_STAGE + 2]) begin
+        x0 <= axis_x ? x0x : x0y;
+        dx <= axis_x ? dxx : dxy;
       end
     end
 

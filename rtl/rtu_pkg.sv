@@ -24,7 +24,7 @@ package rtu_pkg;
 
   // Cycles from bcast_valid at the lane's pins to hit_valid at its pins,
   // counted in cycles without stall.
-  localparam int LANE_LATENCY = 27 + F19_SQRT_STAGES + 2 * F19_DIV_STAGES;
+  localparam int LANE_LATENCY = 28 + F19_SQRT_STAGES + 2 * F19_DIV_STAGES;
 
   // LEAF CONTROL
   localparam int MAX_LANES  = 16;

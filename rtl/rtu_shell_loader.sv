@@ -329,7 +329,9 @@ module rtu_shell_loader #(
       first_bad <= nonfinite_vertices(load_data);
   end
 
-  assign ev_shell     = beat_used & load_beat;
-  assign ev_bad_shell = ev_shell & (first_bad | nonfinite_vertices(load_data));
+  // A shell is counted at the port's beat 1 transfer, a bad shell when that
+  // beat leaves the load bus.
+  assign ev_shell     = take_second;
+  assign ev_bad_shell = beat_used & load_beat & (first_bad | nonfinite_vertices(load_data));
 
 endmodule

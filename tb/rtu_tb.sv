@@ -27,6 +27,8 @@ module rtu_tb;
   localparam int LATENCY_LIMIT  = 64;
   localparam int HISTORY        = 256;
   localparam int LEAF_SLOTS     = 4;      // shell-ID table
+  localparam int FREEZE_CYCLES  = 100;    // clk cycles without any transfer before a frozen read
+  localparam int FREEZE_LIMIT   = 12;     // freezes in the stalls run
 
   // A counter may be kept a few register stages behind its port, so a
   // snapshot is allowed to trail the port's own count by this many cycles.
@@ -397,6 +399,8 @@ module rtu_tb;
   int long_drops         = 0;
   int cycle_limit        = 100000;
   int last_progress      = 0;
+  bit hold_ready         = 0;   // cand_ready held low for a frozen read
+  bit beat_at_once       = 0;   // the next beat was offered right after the last shell transfer
   bit work_done          = 0;
   bit reset_seen         = 0;
 
@@ -564,6 +568,7 @@ module rtu_tb;
           schedule_drop(0);
         end
         shell_wait = (drive_draw(100) < shell_gap_pct) ? 1 + drive_draw(shell_gap_max) : 0;
+        beat_at_once = shell_wait == 0 && beat_next < beat_count && beat_next < beat_limit;
       end
       if (cand_fire) begin
         check_candidate(cand_data);
@@ -577,7 +582,7 @@ module rtu_tb;
         offer_beat();
       end
       if (streams_on) begin
-        cand_ready <= next_ready();
+        cand_ready <= hold_ready ? 1'b0 : next_ready();
       end
     end
 
@@ -868,6 +873,37 @@ module rtu_tb;
     end
   endtask
 
+  // cand_ready is held low until no port has moved for FREEZE_CYCLES, so the
+  // block is stalled and each counter must equal its port's count exactly. A
+  // freeze that stopped the shell port right after a beat 1 transfer in
+  // mid-pass, with the next beat on offer, began with that transfer, since
+  // only the stall holds shell_ready low there. That beat 1 is then held on
+  // the load bus for the whole stall.
+  task automatic frozen_counters(output bit after_beat_one);
+    int leaf;
+    int shell;
+
+    hold_ready = 1;
+    while (cycle - last_progress < FREEZE_CYCLES) begin
+      @(posedge clk);
+    end
+
+    leaf = 0;
+    while (leaf + 1 < leaf_count && leaf_first_beat[leaf + 1] <= beat_next) begin
+      leaf++;
+    end
+    shell = (beat_next - leaf_first_beat[leaf]) / 2;
+    after_beat_one = beat_next % 2 == 0 && beat_next < beat_count && beat_at_once && shell_valid &&
+                     shell % popcount16(leaf_mask[leaf]) != 0;
+
+    expect_read(ADDR_SHELLS, beat_next / 2, $sformatf("SHELLS frozen after beat %0d", beat_next));
+    expect_read(ADDR_RAYS, ray_next, $sformatf("RAYS frozen after ray %0d", ray_next));
+    expect_read(ADDR_CANDS, cand_next, $sformatf("CANDS frozen after candidate %0d", cand_next));
+    $display("case %s: frozen at %0d rays, %0d beats, %0d candidates, right after a beat 1: %0d", case_name, ray_next,
+             beat_next, cand_next, after_beat_one);
+    hold_ready = 0;
+  endtask
+
   // Mask writes are timed against the shell stream, so a leaf's beats are
   // released only once the mask that the leaf must latch is in force.
   task automatic write_mask(input logic [31:0] value, input logic [31:0] extra, input string what);
@@ -892,9 +928,21 @@ module rtu_tb;
   // Seeds other than 1 send the basic leaves with their shells shuffled, so
   // that the two runs test most shells in two different lanes.
   task automatic run_basic();
-    load_case("basic");
+    // Minimum-cap root whose v axis is not the one at u = 0
+    load_case("axis");
     power_on();
     read_id();
+    wait_compute_ready();
+    ready_mode = READY_HIGH;
+    start_streams(ray_count, beat_count);
+    wait_done();
+    check_counters(1);
+
+    load_case("basic");
+    if (case_lanes != lanes) begin
+      fail_now("case basic was made for another lane count");
+    end
+    power_on();
     wait_compute_ready();
     if (seed != 1) begin
       keep_source();
@@ -1140,6 +1188,11 @@ module rtu_tb;
   endtask
 
   task automatic run_stalls();
+    int freezes;
+    int beat_one_freezes;
+    int frozen_beat;
+    bit after_beat_one;
+
     load_case("stalls");
     power_on();
     read_id();
@@ -1147,6 +1200,27 @@ module rtu_tb;
 
     ready_mode = READY_LONG;
     start_streams(ray_count, beat_count);
+
+    // Frozen counters. Each freeze waits for the shell port to move on, so
+    // that it starts a new stall.
+    freezes = 0;
+    beat_one_freezes = 0;
+    frozen_beat = -2;
+    while ((beat_one_freezes == 0 || freezes < 3) && freezes < FREEZE_LIMIT && beat_next + 8 < beat_count) begin
+      while (beat_next < frozen_beat + 2) begin
+        @(posedge clk);
+      end
+      wait_clk(main_draw(40));
+      frozen_counters(after_beat_one);
+      frozen_beat = beat_next;
+      freezes++;
+      beat_one_freezes += after_beat_one;
+    end
+    if (beat_one_freezes == 0) begin
+      report_error($sformatf("stalls: none of %0d freezes began right after a beat 1 transfer", freezes));
+    end
+    $display("stalls: %0d of %0d freezes began right after a beat 1 transfer", beat_one_freezes, freezes);
+
     wait_done();
     check_counters(0);
 

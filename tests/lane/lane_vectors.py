@@ -10,6 +10,18 @@ import rtu_model as model  # noqa: E402
 F32_INFINITY = 0x7F800000
 F32_NAN = 0x7FC00000
 
+# DIRECTED VECTORS
+# A minimum-cap root at which v must be solved along y, while the cap's
+# segment at u = 0 runs mostly along x
+FACE_AXIS_SHELL = model.Shell(
+    ((0x3FC49E87, 0xBD660B3A, 0x3FA5A608), (0x3F8D4DF4, 0x3FAFC99E, 0x3FC3922C),
+     (0x3F101833, 0x3EA9A241, 0x3EB2961B)),
+    ((0x3F9CBCC0, 0xBF044712, 0x3FB58D6E), (0x3F601254, 0x3F848670, 0x3FCF3E1B),
+     (0x3EC91795, 0x3DA39452, 0x3ED55183)),
+    0)
+FACE_AXIS_RAY = model.Ray((0xC036F3F9, 0xBF3AB9EB, 0xBE0FA55F), (0x3F6A2D0B, 0x3E912DAE, 0x3E935B16),
+                          0x00000000, F32_INFINITY, 0)
+
 
 # GEOMETRY
 def f32(value):
@@ -251,6 +263,14 @@ class Schedule:
     def beat(self, cycle, shell, beat, selected=True):
         cycle.update(load_valid=1, load_beat=beat, load_sel=int(selected), shell=shell)
 
+    def directed(self, shell, ray):
+        """One pass of a given shell and one ray, then idle cycles."""
+        self.beat(self.cycle(), shell, 0)
+        self.beat(self.cycle(), shell, 1)
+        self.cycle().update(bcast_valid=1, bcast_swap=1, setup=model.setup_ray(ray))
+        for _ in range(5):
+            self.cycle()
+
     def next_pass(self):
         """Beats and geometry of the next pass: whole, beat 0 only, beat 1 only or none."""
         shell, geometry = self.scene.shell()
@@ -375,6 +395,7 @@ def main():
     schedule = Schedule(rng, scene)
     for index in range(3):
         schedule.cycle()["rst"] = int(index == 0)
+    schedule.directed(FACE_AXIS_SHELL, FACE_AXIS_RAY)
     schedule.passes(arguments.passes, arguments.resets)
     schedule.with_stalls(arguments.stall, arguments.garbage)
 

@@ -8,6 +8,12 @@ check-reset-x:
 check-reset-x-selftest:
 	cd $(PROJECT_DIR) && scripts/reset_x_check.sh --selftest
 
+# VIEW DERATES
+# A stand-in block timed through its netlist and through its derated view.
+.PHONY: check-views-derate
+check-views-derate:
+	cd $(PROJECT_DIR) && PYTHON=$(PYTHON) PLATFORM_DIR=$(PLATFORM_DIR) tests/views/run.sh $(BUILD_DIR)/views
+
 # TARGETS CHECK
 # Lane utilization and the SLVT share of each level and of the whole block,
 # which signoff does not measure. The top's run counts the lanes' cells in the
@@ -33,14 +39,15 @@ check-targets-selftest: $(TARGETS_LANE_DB) $(TARGETS_TOP_DB)
 # SCAN FLUSH
 # Chains are traced from the netlist of the database and flushed with a
 # pseudo-random pattern in Icarus. The lane's traced chains become fixed
-# segments of the top's chains. The top's synchronizer flops stay off the
-# chains, as in its scan swap.
+# segments of the top's chains.
 SCAN_DIR := $(BUILD_DIR)/scan_flush
 SCAN_LANE_DB ?= $(LANE_DIR)/6_final.odb
 SCAN_TOP_DB ?= $(TOP_DIR)/6_final.odb
-# The reset synchronizers' outputs have an asynchronous clear, so they have no
-# scan twin and stay plain in the scan swap.
-SCAN_TOP_EXEMPT := *_sync.first_stage* *_sync.q* *_sync.rst_sync_n*
+# The reset synchronizers' flops have an asynchronous clear, so they have no
+# scan twin and stay plain in the scan swap. Every other flop is on a chain.
+SCAN_TOP_EXEMPT := u_reset_sync.first_stage$$_DFF_PN0_ u_reset_sync.rst_sync_n$$_DFF_PN0_ \
+  u_apb.u_preset_sync.first_stage$$_DFF_PN0_ u_apb.u_preset_sync.rst_sync_n$$_DFF_PN0_ \
+  u_apb.u_compute_sync.first_stage$$_DFF_PN0_ u_apb.u_compute_sync.rst_sync_n$$_DFF_PN0_
 
 scan_flush = cd $(PROJECT_DIR) && mkdir -p $(SCAN_DIR) && $(PYTHON) -u scripts/scan_flush.py --openroad $(OPENROAD) --scan-enable scan_en \
   --scan-in scan_in --scan-out scan_out
@@ -91,9 +98,15 @@ $(FLAT_DIR)/slow.data: FORCE
 	$(call flat_corner,SS,slow)
 $(FLAT_DIR)/fast.data: FORCE
 	$(call flat_corner,FF,fast)
+
+# The summary fails on skew over the limit (ps) and on slack that is not
+# positive. $(call flat_summary,DIR) judges DIR/slow.data and DIR/fast.data.
+FLAT_SKEW_LIMIT := 100
+flat_summary = cd $(PROJECT_DIR) && FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_SUMMARY=$(1)/summary.txt \
+  FLAT_DATA_SS=$(1)/slow.data FLAT_DATA_FF=$(1)/fast.data $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
+
 flat-timing: $(FLAT_DIR)/slow.data $(FLAT_DIR)/fast.data
-	cd $(PROJECT_DIR) && FLAT_SUMMARY=$(FLAT_DIR)/summary.txt FLAT_DATA_SS=$(FLAT_DIR)/slow.data \
-	  FLAT_DATA_FF=$(FLAT_DIR)/fast.data $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
+	$(call flat_summary,$(FLAT_DIR))
 
 # Before routing, the placed databases stand in without parasitics, and the
 # report says so. A routed trial lane replaces the placed lane where it exists.
@@ -146,5 +159,70 @@ $(FLAT_SELFTEST_CASES): $(FLAT_DEV_DIR)/rtu_top.v $(FLAT_DEV_DIR)/rtu_lane.v
 	@grep -q '$(FLAT_EXPECT)' $(FLAT_DIR)/$@.log \
 	  && echo "PASS $@: the run stopped with '$(FLAT_EXPECT)'" \
 	  || { echo "FAIL $@: no '$(FLAT_EXPECT)' in $(FLAT_DIR)/$@.log"; exit 1; }
-.PHONY: $(FLAT_SELFTEST_CASES)
-flat-timing-selftest: $(FLAT_SELFTEST_CASES)
+
+# The summary's cases need no design. Each edits one figure of a good pair
+# of data files with sed and must see the summary fail with its verdict.
+# Every figure of the pair is a distinct number, so an edit hits that figure
+# alone.
+FLAT_GOOD_DATA := $(PROJECT_DIR)/scripts/flat_timing.selftest
+FLAT_VERDICT_CASES := flat-selftest-skew flat-selftest-stall-setup flat-selftest-stall-hold \
+  flat-selftest-broadcast-setup flat-selftest-broadcast-hold flat-selftest-load-setup \
+  flat-selftest-load-hold flat-selftest-design-setup flat-selftest-design-hold \
+  flat-selftest-missing-figure flat-selftest-unparsed-figure flat-selftest-missing-data \
+  flat-selftest-truncated-data flat-selftest-wrong-corner flat-selftest-no-lanes
+flat-selftest-skew: FLAT_EDIT_SS = s/ 100\.0 / 100.1 /
+flat-selftest-skew: FLAT_EXPECT = FAIL skew
+flat-selftest-stall-setup: FLAT_EDIT_SS = s/ 291\.4\>/ -0.1/g
+flat-selftest-stall-setup: FLAT_EXPECT = FAIL stall setup
+flat-selftest-stall-hold: FLAT_EDIT_FF = s/ 83\.4\>/ 0.0/g
+flat-selftest-stall-hold: FLAT_EXPECT = FAIL stall hold
+flat-selftest-broadcast-setup: FLAT_EDIT_SS = s/ 12\.3\>/ -66.2/g
+flat-selftest-broadcast-setup: FLAT_EXPECT = FAIL broadcast setup
+flat-selftest-broadcast-hold: FLAT_EDIT_FF = s/ 8\.8\>/ -0.4/g
+flat-selftest-broadcast-hold: FLAT_EXPECT = FAIL broadcast hold
+flat-selftest-load-setup: FLAT_EDIT_SS = s/ 4\.7\>/ -26.3/g
+flat-selftest-load-setup: FLAT_EXPECT = FAIL load bus setup
+flat-selftest-load-hold: FLAT_EDIT_FF = s/ 15\.1\>/ -3.0/g
+flat-selftest-load-hold: FLAT_EXPECT = FAIL load bus hold
+flat-selftest-design-setup: FLAT_EDIT_FF = s/{150\.2 /{-1.0 /
+flat-selftest-design-setup: FLAT_EXPECT = FAIL whole design setup
+flat-selftest-design-hold: FLAT_EDIT_SS = s/{2\.2 /{-66.5 /
+flat-selftest-design-hold: FLAT_EXPECT = FAIL whole design hold
+flat-selftest-missing-figure: FLAT_EDIT_FF = s/ worst 301\.5//
+flat-selftest-missing-figure: FLAT_EXPECT = FAIL broadcast setup .*no figure at FF
+flat-selftest-unparsed-figure: FLAT_EDIT_FF = s/ 79\.9 / n\/a /
+flat-selftest-unparsed-figure: FLAT_EXPECT = FAIL skew .*unparsed
+flat-selftest-missing-data: FLAT_DROP = fast.data
+flat-selftest-missing-data: FLAT_EXPECT = FAIL report .*no data file
+flat-selftest-truncated-data: FLAT_EDIT_FF = $$d
+flat-selftest-truncated-data: FLAT_EXPECT = FAIL report .*fast.data is not a data file
+flat-selftest-wrong-corner: FLAT_EDIT_SS = s/^inputs {corner SS,/inputs {corner FF,/
+flat-selftest-wrong-corner: FLAT_EXPECT = FAIL report .*is not of corner SS
+flat-selftest-no-lanes: FLAT_EDIT_SS = s/^lanes .*/lanes {}/
+flat-selftest-no-lanes: FLAT_EXPECT = FAIL report .*SS lanes empty
+
+# $(call flat_case_data,DIR) writes the edited pair into DIR.
+flat_case_data = mkdir -p $(1) && sed -e '$(FLAT_EDIT_SS)' $(FLAT_GOOD_DATA).slow.data > $(1)/slow.data && \
+  sed -e '$(FLAT_EDIT_FF)' $(FLAT_GOOD_DATA).fast.data > $(1)/fast.data && rm -f $(addprefix $(1)/,$(FLAT_DROP))
+
+$(FLAT_VERDICT_CASES):
+	@$(call flat_case_data,$(FLAT_SELFTEST_DIR)/$@)
+	@if $(call flat_summary,$(FLAT_SELFTEST_DIR)/$@) > $(FLAT_SELFTEST_DIR)/$@.log 2>&1; then \
+	  echo "FAIL $@: the summary passed"; exit 1; fi
+	@grep -q '^$(FLAT_EXPECT)' $(FLAT_SELFTEST_DIR)/$@.log \
+	  && echo "PASS $@: the summary failed with '$$(grep '^$(FLAT_EXPECT)' $(FLAT_SELFTEST_DIR)/$@.log)'" \
+	  || { echo "FAIL $@: no '$(FLAT_EXPECT)' in $(FLAT_SELFTEST_DIR)/$@.log"; exit 1; }
+
+# The good pair itself must pass every verdict.
+flat-selftest-good:
+	@$(call flat_case_data,$(FLAT_SELFTEST_DIR)/$@)
+	@$(call flat_summary,$(FLAT_SELFTEST_DIR)/$@) > $(FLAT_SELFTEST_DIR)/$@.log 2>&1 \
+	  || { echo "FAIL $@: the summary failed on the good pair"; grep '^FAIL' $(FLAT_SELFTEST_DIR)/$@.log; exit 1; }
+	@grep -q '^flat_timing: PASS' $(FLAT_SELFTEST_DIR)/$@.log \
+	  && echo "PASS $@: $$(grep '^flat_timing: PASS' $(FLAT_SELFTEST_DIR)/$@.log)" \
+	  || { echo "FAIL $@: no verdict in $(FLAT_SELFTEST_DIR)/$@.log"; exit 1; }
+
+# The summary's cases alone, which run where no placed database exists.
+.PHONY: $(FLAT_SELFTEST_CASES) $(FLAT_VERDICT_CASES) flat-selftest-good flat-summary-selftest
+flat-summary-selftest: $(FLAT_VERDICT_CASES) flat-selftest-good
+flat-timing-selftest: flat-summary-selftest $(FLAT_SELFTEST_CASES)

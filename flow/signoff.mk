@@ -18,4 +18,4 @@ signoff: signoff-top
 # timing reads the final netlists and parasitics of both sign-off runs.
 own-checks: check-reset-x check-reset-x-selftest check-targets-lane check-targets-top \
   check-targets-selftest check-scan-lane check-scan-lane-selftest check-scan-top \
-  check-outline check-outline-selftest flat-timing flat-timing-selftest
+  check-outline check-outline-selftest check-views-derate flat-timing flat-timing-selftest

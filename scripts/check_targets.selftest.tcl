@@ -71,12 +71,10 @@ if {[$block getName] eq "rtu_lane"} {
   set core [$block getCoreArea]
   set core [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
-  set_utilization $block 0.58
-  expect core_at_target utilization pass
-  set_utilization $block 0.62
-  expect core_shrunk utilization fail
-  set_utilization $block 0.54
-  expect core_grown utilization fail
+  set_utilization $block 0.575
+  expect core_below_target utilization pass
+  set_utilization $block 0.585
+  expect core_above_target utilization fail
   $block setCoreArea $core
 
   set_slvt_share [ord::get_db] $block 0.34

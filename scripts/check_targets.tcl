@@ -1,9 +1,5 @@
 # TARGETS
-# The tile is sized from a routed trial, and one row's rounding or the final
-# repair moves its utilization by a point or two, so 58% is held to 55 to 61%.
-set utilization_target 0.58
-set utilization_low 0.55
-set utilization_high 0.61
+set utilization_max 0.58
 set slvt_max 0.35
 
 proc percent {fraction} {
@@ -92,10 +88,10 @@ proc check_lane {block} {
       }
     }
     set utilization [expr {[dict get $counts area] / $core_area}]
-    verdict [expr {$utilization >= $::utilization_low && $utilization <= $::utilization_high}] "utilization" \
-      [format "%.1f um2 of cells in a core of %.1f um2, %s (target %s, accepted from %s to %s), %s database" \
-        [dict get $counts area] $core_area [percent $utilization] [limit $::utilization_target] \
-        [limit $::utilization_low] [limit $::utilization_high] [expr {$routed ? "routed" : "unrouted"}]]
+    verdict [expr {$utilization <= $::utilization_max}] "utilization" \
+      [format "%.1f um2 of cells in a core of %.1f um2, %s (at most %s), %s database" \
+        [dict get $counts area] $core_area [percent $utilization] [limit $::utilization_max] \
+        [expr {$routed ? "routed" : "unrouted"}]]
   }
 
   verdict [expr {[slvt_share $counts] <= $::slvt_max}] "slvt lane" [slvt_detail $counts]

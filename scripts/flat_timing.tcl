@@ -19,21 +19,75 @@ proc ps {seconds} {
 
 # SUMMARY
 # A session of its own merges the corners' results into one table once
-# both have run.
+# both have run, and judges them. A figure that a data file lacks reads "?"
+# and fails the report.
+proc figure {corner args} {
+  if {[catch { dict get $::data($corner) {*}$args } value]} {
+    set gap "no $corner [join $args]"
+    if {$gap ni $::gaps} {
+      lappend ::gaps $gap
+    }
+    return ?
+  }
+  return $value
+}
+
+proc judge {item rule values} {
+  set failed 0
+  set readings {}
+  foreach corner {SS FF} value $values {
+    if {$value in {? ""}} {
+      lappend readings "no figure at $corner"
+      set failed 1
+    } elseif {![regexp {^-?[0-9]+(\.[0-9]+)?$} $value]} {
+      lappend readings "unparsed '$value' at $corner"
+      set failed 1
+    } else {
+      lappend readings "$value ps at $corner"
+      if {![expr $rule]} {
+        set failed 1
+      }
+    }
+  }
+  return [format "%-4s %-20s %s" [expr {$failed ? "FAIL" : "PASS"}] $item [join $readings {, }]]
+}
+
 if {[info exists ::env(FLAT_SUMMARY)]} {
+  set skew_limit [setting FLAT_SKEW_LIMIT]
+  if {![string is double -strict $skew_limit]} {
+    error "flat_timing: FLAT_SKEW_LIMIT is $skew_limit, not a number"
+  }
+  set gaps {}
   foreach corner {SS FF} {
-    set file [open [input_file FLAT_DATA_$corner]]
-    set data($corner) [read $file]
+    set data($corner) {}
+    set path [setting FLAT_DATA_$corner]
+    if {![file readable $path]} {
+      lappend gaps "no data file $path"
+      continue
+    }
+    set file [open $path]
+    set text [read $file]
     close $file
+    if {[catch { dict size $text }]} {
+      lappend gaps "$path is not a data file"
+      continue
+    }
+    set data($corner) $text
+    if {![string match "corner $corner,*" [figure $corner inputs]]} {
+      lappend gaps "$path is not of corner $corner"
+    }
+    if {![llength [figure $corner lanes]]} {
+      lappend gaps "$corner lanes empty"
+    }
   }
   set lines {}
   lappend lines "Flat timing of rtu_top with every rtu_lane copy, times in ps"
   foreach corner {SS FF} {
-    lappend lines "$corner: [dict get $data($corner) inputs]"
-    if {[dict get $data($corner) development]} {
-      lappend lines "$corner: DEVELOPMENT RUN, [dict get $data($corner) parasitics]"
+    lappend lines "$corner: [figure $corner inputs]"
+    if {[figure $corner development] ne "0"} {
+      lappend lines "$corner: DEVELOPMENT RUN, [figure $corner parasitics]"
     }
-    lassign [dict get $data($corner) annotation] unannotated partial missing
+    lassign [figure $corner annotation] unannotated partial missing
     lappend lines "$corner: $unannotated drivers without parasitics, $partial with part of their net, $missing SPEF names not in the netlist"
   }
   lappend lines ""
@@ -46,12 +100,12 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
     append rule [format " | %8s %8s %8s" "setup SS" "hold SS" "hold FF"]
   }
   lappend lines $header $rule
-  foreach lane [concat [dict get $data(SS) lanes] worst] {
+  foreach lane [concat [figure SS lanes] worst] {
     set row [format "%-18s" $lane]
     append row " |"
     foreach group {stall bcast load} {
       foreach {corner side} {SS setup SS hold FF hold} {
-        append row [format " %8s" [dict get $data($corner) slack $group $side $lane]]
+        append row [format " %8s" [figure $corner slack $group $side $lane]]
       }
       append row " |"
     }
@@ -61,10 +115,10 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
 
   lappend lines "Worst slack from the stall register(s) to lane clock-gate enables alone"
   lappend lines [format "%-18s | %8s %8s %8s" lane "setup SS" "hold SS" "hold FF"]
-  foreach lane [concat [dict get $data(SS) lanes] worst] {
+  foreach lane [concat [figure SS lanes] worst] {
     set row [format "%-18s |" $lane]
     foreach {corner side} {SS setup SS hold FF hold} {
-      append row [format " %8s" [dict get $data($corner) slack gate stall $side $lane]]
+      append row [format " %8s" [figure $corner slack gate stall $side $lane]]
     }
     lappend lines $row
   }
@@ -72,35 +126,62 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
 
   lappend lines "Skew from hub launch to lane capture registers on those paths (capture minus launch clock arrival)"
   lappend lines [format "%-18s | %17s | %17s" lane "SS least, most" "FF least, most"]
-  foreach lane [concat [dict get $data(SS) lanes] worst] {
+  foreach lane [concat [figure SS lanes] worst] {
     set row [format "%-18s |" $lane]
     foreach corner {SS FF} {
-      lassign [dict get $data($corner) skew $lane] least most
+      lassign [figure $corner skew $lane] least most
       append row [format " %8s %8s |" $least $most]
     }
     lappend lines [string trimright $row " |"]
   }
   lappend lines ""
 
-  lappend lines "clk across the hierarchy, over [dict get $data(SS) registers] registers of the hub and lanes"
+  lappend lines "clk across the hierarchy, over [figure SS registers] registers of the hub and lanes"
   lappend lines [format "%-6s | %9s %9s %9s | %s" corner earliest latest skew "latest and earliest register"]
   foreach corner {SS FF} {
-    lassign [dict get $data($corner) clock] earliest latest skew late_pin early_pin
+    lassign [figure $corner clock] earliest latest skew late_pin early_pin
     lappend lines [format "%-6s | %9s %9s %9s | %s, %s" $corner $earliest $latest $skew $late_pin $early_pin]
   }
   lappend lines ""
 
   lappend lines "Worst slack of the whole design, flat"
   foreach {corner side} {SS setup SS hold FF hold} {
-    lassign [dict get $data($corner) overall $side] slack endpoint
+    lassign [figure $corner overall $side] slack endpoint
     lappend lines [format "%-6s %-6s %9s  %s" $corner $side $slack $endpoint]
+  }
+  lappend lines ""
+
+  # VERDICTS
+  set verdicts {}
+  lappend verdicts [judge skew "\$value <= $skew_limit" [lmap corner {SS FF} { lindex [figure $corner clock] 2 }]]
+  foreach {group item} {stall stall bcast broadcast load {load bus}} {
+    foreach side {setup hold} {
+      lappend verdicts [judge "$item $side" {$value > 0} [lmap corner {SS FF} { figure $corner slack $group $side worst }]]
+    }
+  }
+  foreach side {setup hold} {
+    lappend verdicts [judge "whole design $side" {$value > 0} [lmap corner {SS FF} { lindex [figure $corner overall $side] 0 }]]
+  }
+  if {[llength $gaps]} {
+    set more [expr {[llength $gaps] > 4 ? ", ..." : ""}]
+    lappend verdicts [format "%-4s %-20s %s" FAIL report "faults ([llength $gaps]): [join [lrange $gaps 0 3] {, }]$more"]
+  } else {
+    lappend verdicts [format "%-4s %-20s %s" PASS report "every figure found"]
+  }
+  set failures [llength [lsearch -all $verdicts FAIL*]]
+  lappend lines "Verdicts: slack positive at SS and FF, skew at most $skew_limit ps"
+  lappend lines {*}$verdicts
+  if {$failures} {
+    lappend lines "flat_timing: FAIL, $failures of [llength $verdicts] items"
+  } else {
+    lappend lines "flat_timing: PASS, all [llength $verdicts] items"
   }
 
   set file [open [setting FLAT_SUMMARY] w]
   puts $file [join $lines "\n"]
   close $file
   puts [join $lines "\n"]
-  exit 0
+  exit [expr {$failures > 0}]
 }
 
 # INPUTS

@@ -36,5 +36,7 @@ if {$::env(VIEW_SPEF) ne ""} {
 }
 
 # VIEWS
+# write_timing_model leaves out the derates, which flow/lane/derate_view.py
+# then puts into the check arcs.
 write_timing_model -library_name rtu_lane_$corner -cell_name rtu_lane \
-  $::env(VIEW_DIR)/rtu_lane_$corner.lib
+  $::env(VIEW_DIR)/rtu_lane_$corner.written.lib

@@ -60,6 +60,13 @@ foreach {clock in_port out_port} {clk scan_in[4] scan_out[4] pclk scan_in[5] sca
     }
   }
   scan_stitch $flops [list [list $in_port $out_port]]
+
+  # The handshake synchronizers' flops are on these chains, but a chain must
+  # not end on a first stage, whose output would then also drive the port.
+  set last_driver [[[[[ord::get_db_block] findInst [string map {[ _ ] {}} $out_port]_buffer] findITerm A] getNet] getFirstOutput]
+  if {[string match *_sync.first_stage* [[$last_driver getInst] getName]]} {
+    utl::error FLW 22 "chain $out_port ends on [[$last_driver getInst] getName]"
+  }
 }
 
 # An endpoint without a constraint stops the flow too. The scan flops' SI

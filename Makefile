@@ -10,7 +10,7 @@ include flow/lane.mk
 TOP_SYNTH_NETLIST := $(BUILD_DIR)/synth/rtu_top/results/asap7/rtu_top/base/1_2_yosys.v
 .PRECIOUS: $(BUILD_DIR)/synth/keys/rtu_top.key
 $(BUILD_DIR)/synth/keys/rtu_top.key: FORCE
-	$(call content_key,$(call design_files,rtu_top) $(SYNTH_SCRIPTS) $(PROJECT_DIR)/flow/synth/top.tcl \
+	$(call content_key,$(call design_files,rtu_top) $(SYNTH_SCRIPTS) $(PROJECT_DIR)/flow/synth/top.tcl $(PROJECT_DIR)/flow/synth/top_area.abc \
 	  $(PROJECT_DIR)/flow/synth/rtu_top.mk,$(SYNTH_SETTINGS))
 $(TOP_SYNTH_NETLIST): $(BUILD_DIR)/synth/keys/rtu_top.key
 	$(call synthesize,rtu_top,$(TOP_SYNTH_NETLIST))

@@ -10,14 +10,15 @@ LANE_SLOW_LIBS := $(call lane_libraries,SS)
 LANE_FAST_LIBS := $(call lane_libraries,FF)
 
 # FLOORPLAN
-# The core holds the synthesized cells with scan flops and taps, grown by 5%
+# The core holds the synthesized cells with scan flops and taps, grown by 10%
 # for the clock tree and repair, at 58%. Width over height follows the slot
 # of the 6 x 4 grid, 1.3 x 4 / 6.
 LANE_UTILIZATION := 0.58
-LANE_GROWTH := 1.05
+LANE_GROWTH := 1.10
 LANE_ASPECT := 0.866
-# The core of the tile fixed at RTL freeze, in um.
-LANE_CORE := 134.136 154.980
+# The core of the tile as sized from the netlist, in um. The top's outline
+# is derived from it.
+LANE_CORE := 145.584 168.210
 LANE_MARGIN_ROWS := 2
 LANE_MARGIN_SITES := 10
 LANE_TAP_DISTANCE := 25
@@ -176,10 +177,12 @@ LANE_VIEW_DIR ?= $(LANE_DIR)
 lane_view = @$(LANE_ENV) CORNER=$(1) LIBS='$(2)' VIEW_DB=$(LANE_VIEW_DB) VIEW_SPEF=$(LANE_VIEW_SPEF) \
   VIEW_DIR=$(LANE_VIEW_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) \
   -log $(LANE_VIEW_DIR)/views_$(1).log $(LANE_SCRIPTS)/views.tcl > $(LANE_VIEW_DIR)/views_$(1).out 2>&1 \
-  || { tail -20 $(LANE_VIEW_DIR)/views_$(1).out; exit 1; }
+  || { tail -20 $(LANE_VIEW_DIR)/views_$(1).out; exit 1; }; \
+  $(PYTHON) $(LANE_SCRIPTS)/derate_view.py $(LANE_VIEW_DIR)/rtu_lane_$(1).written.lib $(LANE_VIEW_DIR)/rtu_lane_$(1).lib \
+  --sdc $(LANE_SDC) --libraries $(2) >> $(LANE_VIEW_DIR)/views_$(1).out 2>&1 || { tail -5 $(LANE_VIEW_DIR)/views_$(1).out; exit 1; }
 .PRECIOUS: $(LANE_DIR)/keys/views.key
 $(LANE_DIR)/keys/views.key: $(LANE_DIR)/keys/final.key FORCE
-	$(call content_key,$< $(LANE_SDC) $(LANE_SCRIPTS)/views.tcl,)
+	$(call content_key,$< $(LANE_SDC) $(LANE_SCRIPTS)/views.tcl $(LANE_SCRIPTS)/derate_view.py,)
 $(LANE_VIEW_DIR)/rtu_lane_slow.lib: $(LANE_DIR)/keys/views.key | $(LANE_VIEW_DB)
 	@mkdir -p $(LANE_VIEW_DIR)
 	$(call lane_view,slow,$(LANE_SLOW_LIBS))

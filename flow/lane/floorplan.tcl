@@ -77,9 +77,9 @@ set core [expr {($cell_area + $scan_area) * $growth / ($utilization - $growth * 
 lassign [core_size $core] width height
 puts [format "core sized from the netlist %.3f x %.3f um" $width $height]
 
-# FROZEN TILE
-# The tile was fixed with the outline at RTL freeze, so the core takes that
-# size, and the figures below show how the netlist fits it.
+# FIXED TILE
+# The top's outline is derived from the tile, so the core takes the size set
+# for it, and the figures below show how the netlist fits it.
 lassign $::env(LANE_CORE) width height
 outline $width $height
 set taps [tap_area]

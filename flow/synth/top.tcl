@@ -22,4 +22,14 @@ proc clockgate {args} {
   dffunmap -ce-only @late_enables
   yosys clockgate {*}$args
 }
+
+# The mapping runs ORFS's area script with the choices computed by &dch in
+# place of dch, because yosys-abc's map crashed (signal 11) on the choice
+# network that dch gave for this netlist.
+set area_script [file join [file dirname [file normalize [info script]]] top_area.abc]
+proc abc {args} {
+  lset args [expr {[lsearch -exact $args -script] + 1}] $::area_script
+  yosys abc {*}$args
+}
+
 source [file join [file dirname [file normalize [info script]]] synth.tcl]

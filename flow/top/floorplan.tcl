@@ -78,8 +78,11 @@ proc on_step {count} {
   return [expr {($count + $::step_sites - 1) / $::step_sites * $::step_sites}]
 }
 
+# A lane that is not a whole number of steps wide takes the next whole
+# number as its slot, and stands at the slot's west edge.
 if {$tile_sites % $step_sites != 0} {
-  error "rtu_lane is $tile_sites sites wide, not a whole number of $step_sites-site steps"
+  puts "rtu_lane is $tile_sites sites wide, its slot [on_step $tile_sites] sites"
+  set tile_sites [on_step $tile_sites]
 }
 set channel [on_step [sites 8.0]]
 set margin_min [sites 8.0]

@@ -83,13 +83,16 @@ plan. They have not yet had a reading by reviewers outside the design work.
      - serious
      - The tile is sized from its routed area, and a routed trial lane
        replaces the estimate before RTL freeze.
-     - CI floorplan check on the placed lane, utilization of the routed lane
+     - CI floorplan check on the placed lane, and the routed lane at most
+       58% full (``scripts/check_targets.tcl``)
    * - R9
      - A top share of 0.45 ns and a lane share of 0.55 ns leave 35 ps of the
        cycle, less than the 5% derate.
      - minor
      - Lane input delay 0.60 ns, the top's route within 0.45 ns.
-     - flat timing report of the stall and broadcast paths at SS and FF
+     - flat timing report of the stall and broadcast paths at SS and FF,
+       which fails on top-23: the broadcast misses setup by 66.2 ps at SS
+       (lane 8), while the stall path keeps +291.4 ps of setup at SS
    * - R10
      - The first box was 1.305:1, the tile was off the row grid, and the
        notch fell mid-channel.
@@ -127,7 +130,10 @@ plan. They have not yet had a reading by reviewers outside the design work.
      - The lane's port delays count from the mean clock arrival at its
        registers (``at_mean_arrival``), and the top balances its flops to
        the lanes' registers.
-     - flat timing report of the stall and broadcast paths
+     - flat timing report of the stall and broadcast paths, which fails on
+       top-23 on skew (205.6 ps at SS and 149.8 ps at FF), broadcast setup
+       (-66.2 ps at SS), hold (-66.5 ps at SS and -43.9 ps at FF, into
+       ``u_sort.record_exit``) and the load bus (-26.3 ps at SS)
    * - T1
      - With the hub in column 2 of rows 1 and 2, the candidate output
        registers are pulled 170 um toward their pins under lane 7, and the
@@ -144,4 +150,6 @@ plan. They have not yet had a reading by reviewers outside the design work.
      - serious
      - The stall's lane input delay is 0.45 ns, and the hub delivers it
        within that.
-     - lane clock tree and routing, flat timing report of the stall path
+     - lane clock tree and routing, flat timing report of the stall path.
+       On top-23 the stall path keeps +291.4 ps of setup at SS and +83.4 ps
+       of hold at FF, but the report as a whole fails (row S3).

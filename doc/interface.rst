@@ -154,7 +154,10 @@ The shells arrive in leaves. A leaf's first shell is the first shell after
 reset or after a shell with the last bit set. The leaf's ray count is read from
 its first shell. The k-th leaf on the shell port is paired with the next
 ``count`` rays on the ray port. Both streams must restart at a leaf boundary
-after ``rst_n``.
+after ``rst_n``. A source may wait for the other port only in two ways: the
+L1 may hold a leaf's shells until the rays of earlier leaves are accepted, and
+the traversal unit may hold a leaf's rays until all its shells are accepted,
+unless the leaf is oversize.
 
 For every pair of a ray and a shell of its leaf, the block reports a
 candidate when the ray's interval against the shell is not empty (the
@@ -182,11 +185,10 @@ Throughput and latency
 With leaves of ``NUM_LANES`` shells and 8 rays, ``cand_ready`` high and at
 most five hits a ray, the block completes ``NUM_LANES`` ray-shell tests every
 five cycles, so 200 tests per lane per 1000 cycles. Rays with more than five
-hits stall the block for up to one cycle per extra hit. The issue unit holds
-two sorted rays, so it absorbs an isolated ray with a few extra hits without
-a stall. With rays offered back to back and
-each leaf's shells offered with its first ray, a ray's first candidate leaves
-within 64 cycles of the ray's acceptance.
+hits stall the block for up to one cycle per extra hit. An isolated ray with
+more than five hits stalls the block too, for one cycle per extra hit. With
+rays offered back to back and each leaf's shells offered with its first ray, a
+ray's first candidate leaves within 64 cycles of the ray's acceptance.
 
 APB registers
 -------------
@@ -216,7 +218,7 @@ addresses of 32-bit registers, and bits 1:0 of ``apb_paddr`` are ignored.
      - ``STATUS``
      - RO
      - 1 during reset
-     - bit 0 is 1 while the compute domain is in reset
+     - bit 0 is 1 while the compute domain is in reset, bits 31:1 read 0
    * - 0x010
      - ``RAYS``
      - RO
@@ -253,10 +255,13 @@ addresses of 32-bit registers, and bits 1:0 of ``apb_paddr`` are ignored.
      - 0
      - shells with a non-finite vertex coordinate
 
-``ID`` and ``STATUS`` live in the ``pclk`` domain. The others live in the
-``clk`` domain, and an access to them waits (``apb_pready`` low) for the
-handshake, about three ``pclk`` cycles. Counters are 32 bits and wrap. The
-``clk``-domain registers reset with ``rst_n`` only.
+``ID`` and ``STATUS`` live in the ``pclk`` domain. Accesses to them and the
+errors below complete without a wait state. The others live in the ``clk``
+domain, and an access to them waits (``apb_pready`` low) for the handshake,
+three or four wait states at the rated clocks. ``pclk`` may stop between
+accesses or stay off from power-up, and the compute domain does not need it.
+Counters are 32 bits and wrap. The ``clk``-domain registers reset with
+``rst_n`` only.
 
 Errors (``apb_pslverr`` high in the completing cycle, read data 0):
 
@@ -268,14 +273,17 @@ Errors (``apb_pslverr`` high in the completing cycle, read data 0):
   completes at once without reaching that domain.
 
 A mask write reaches the ``clk`` domain a few ``pclk`` cycles before the
-access completes. Every leaf whose first shell is accepted after the access
+access completes. Every leaf whose first beat is accepted after the access
 completes uses the new mask, and a leaf that has already started keeps the
-mask it latched. Whether a leaf whose first shell is accepted during the
+mask it latched. Whether a leaf whose first beat is accepted during the
 access uses the old or the new mask is not defined.
 
 Counter reads return a value taken at one ``clk`` edge between the start and
-the completion of the access. An event is counted one ``clk`` cycle after it
-occurs.
+the completion of the access. An event is counted one ``clk`` cycle after
+it occurs. ``OVERSIZE`` counts a leaf in the cycle after beat 1 of its M-th
+shell is accepted, if that shell is not its last. ``BAD_RAYS`` counts a ray
+when ray setup chooses its axes, and ``BAD_SHELLS`` a shell when its beat 1
+leaves the load bus. A stall delays all three.
 
 Resets
 ~~~~~~
@@ -283,8 +291,12 @@ Resets
 - ``rst_n`` alone: the compute domain returns to its reset state, the mask to
   all lanes and the counters to zero. Rays, shells and candidates in flight
   are dropped. An APB access in flight to a ``clk``-domain register completes
-  with ``apb_pslverr``. ``ray_ready``, ``shell_ready`` and ``cand_valid`` are
-  low from the first ``clk`` edge of the reset until it has been released.
+  with ``apb_pslverr``, unless ``rst_n`` falls in its last two ``pclk``
+  cycles, when it may complete without an error and the reset then undoes its
+  write. After ``rst_n`` the mask is all lanes, whatever access was in flight.
+  ``ray_ready``, ``shell_ready`` and ``cand_valid`` are low from the first
+  ``clk`` edge of the reset until it has been released. ``STATUS`` bit 0 falls
+  at the third ``pclk`` edge after ``rst_n`` rises.
 - ``presetn`` alone: the APB slave returns to idle. The mask and counters are
   kept. A mask write in flight when ``presetn`` falls either takes effect
   whole or not at all.

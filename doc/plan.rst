@@ -334,13 +334,18 @@ in parentheses:
    ``s = sqrt(D)``.
 #. ``q = h + s`` if the sign bit of ``h`` is 0, else ``q = h - s``.
 #. ``u1 = q / a`` and ``u2 = F0 / q``.
-#. The axis c is x if ``|x01 - x00| >= |y01 - y00|``, else y. Then
-   ``e = P10.c - P00.c``, ``d0 = P01.c - P00.c``, ``d1 = P11.c - P10.c``,
-   ``dd = d1 - d0``, ``ez = z10 - z00``, ``dz0 = z01 - z00``,
-   ``dz1 = z11 - z10`` and ``ddz = dz1 - dz0``.
-#. For each root u (u1 first): ``x0 = P00.c + (u*e)``,
-   ``dx = d0 + (u*dd)``, ``z0 = z00 + (u*ez)``, ``dz = dz0 + (u*ddz)``,
-   ``v = (-x0) / dx`` and ``t = z0 + (v*dz)``. Negation flips the sign bit.
+#. ``e.c = P10.c - P00.c``, ``d0.c = P01.c - P00.c``, ``d1.c = P11.c - P10.c``
+   and ``dd.c = d1.c - d0.c`` for c in x and y, and ``ez = z10 - z00``,
+   ``dz0 = z01 - z00``, ``dz1 = z11 - z10`` and ``ddz = dz1 - dz0``.
+#. For each root u (u1 first): ``x0.c = P00.c + (u*e.c)`` and
+   ``dx.c = d0.c + (u*dd.c)`` for c in x and y, ``z0 = z00 + (u*ez)`` and
+   ``dz = dz0 + (u*ddz)``. The axis c of the root is x if
+   ``|dx.x| >= |dx.y|``, else y, and ``v = (-x0.c) / dx.c`` and
+   ``t = z0 + (v*dz)``. Negation flips the sign bit.
+
+The axis is chosen at each root, because a segment that runs along x at
+u = 0 can run along y at the root, where x0 and dx along x are rounding
+noise.
 
 A root is valid when ``D`` is finite and not negative, and ``u``, ``v`` and
 ``t`` are finite with ``0 <= u <= 1``, ``0 <= v <= 1`` and
@@ -364,15 +369,23 @@ moves to the next F19 value below it and exit to the next value above it. On
 the bit patterns: a positive value steps its magnitude down by one (a result
 with exponent 0 becomes ``+0``), zero becomes ``19'h40400`` for entry and
 ``19'h00400`` for exit, and a negative value steps its magnitude up by one.
-A magnitude already at ``19'h3FBFF`` stays there.
+A magnitude that would step above ``19'h3FBFF`` stays there.
 
 Note that one unit in the last place does not always cover the rounding
-error of the F19 datapath. Against float64 geometry, the model's intervals
-for oblique rays through thick shells were off by up to 2.9 units before
-widening, and 54 of 377 widened intervals missed the exact entry or exit.
-Rays that graze an edge between two faces can also see an odd number of
-roots and get the whole t range. The widening follows the requirements, and
-the culling is therefore not strictly conservative at the last few units.
+error of the F19 datapath. We measure it against float64 geometry on the
+same binary32 vertices with ``python3 model/accuracy.py``, which draws 10,000
+seeded oblique rays through thick shells and 10,000 through thin ones.
+Where every crossing lies at least 2^-6 of the face's parameter range from
+its edges and at least 20 degrees from the face, the model's entry and exit
+are within 3.2 units of the exact ones before widening. Shallower crossings
+reach 12 units. Near an edge the model can lose or gain a pair of roots,
+which moves the entry by up to 400 units. Of the widened intervals, 1,227
+of 8,615 for thick shells and 836 of 6,613 for thin ones missed the exact
+entry or exit. Rays that graze an edge between two faces can also see an
+odd number of roots and get the whole t range (23 of 15,269 hits), and near
+an edge the model lost 18 hits and found 19 where float64 finds none. The
+widening follows the requirements, and the culling is therefore not
+strictly conservative at the last few units.
 
 Sort
 ----
@@ -404,7 +417,9 @@ Clocks, resets and modes
 
 Each reset is asserted asynchronously, released through ``rtu_reset_sync``
 in its own domain and synchronous inside it. The top registers the compute
-reset once more and sends it to every lane as ``rst``. A reset of one domain
+reset once more and sends it to every lane as ``rst``. ``rst_n`` may be
+shorter than a ``clk`` cycle, since its synchronizer holds the compute domain
+in reset until the second ``clk`` edge after release. A reset of one domain
 leaves the other domain's state alone.
 
 - ``rst_n`` alone: every ``clk``-domain register returns to its reset value,
@@ -424,7 +439,11 @@ domain.
 Scan is full scan with SDFH flops, which have only an inverted output, so
 chains invert. A lane has four chains. The top joins each lane chain k of all
 lanes into top chain k and has one chain of its own ``clk`` flops and one of
-its ``pclk`` flops. No chain ends on a synchronizer's first stage. In
+its ``pclk`` flops. The handshake synchronizers' flops are on their domain's
+chain, and no chain ends on a synchronizer's first stage. The six flops of
+the reset synchronizers (``u_reset_sync``, ``u_apb.u_preset_sync`` and
+``u_apb.u_compute_sync``) are cleared asynchronously, and the kit has no scan
+flop with a clear, so they are the only flops off the chains. In
 ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
 
 Physical plan
@@ -447,13 +466,15 @@ lane 7, and the lane at the east arm's tip was 554 um from the hub's corner.
 Both paths missed setup after placement (run record "Top floorplan, power
 grid and placement"), so the hub moved down one row.
 
-The sizes are derived in the run records. The first synthesis gave a placed
-lane of 144.9 x 167.1 um and an outline of 921.0 x 708.5 um. The trial lane
-grew by 8% through its clock tree and repair, against the 20% that the first
-sizing allowed, so the lane's core is now sized with 5% growth (run record
-"Lane clock tree and routing"). The lane is 135.216 x 156.060 um, and the
-outline is fixed at RTL freeze as follows (run record "Top floorplan, power
-grid and placement").
+The sizes are derived in the run records. A lane's clock tree, repair and
+hold buffers add about 9% to its synthesized cells with scan flops and taps
+(lane-14 reached 60.0% of a core sized with 5% growth), so the core is sized
+with 10% growth and holds the netlist at 52.7% at the floorplan. Lanes stand
+on a 0.432 um step that the sites and the M3 and M5 tracks share, so that
+their pins lie on the top's tracks, and a lane 2,716 sites wide takes a slot
+of 2,720. With 8 um channels and margins and 4 um notch gaps on that step,
+the outline of the 1.3 aspect is as follows (run record "Top routing", and
+the floorplan log's ``OUTLINE`` lines).
 
 .. list-table::
    :header-rows: 1
@@ -461,30 +482,26 @@ grid and placement").
    * - item
      - size
    * - bounding box W x H
-     - 869.076 x 668.520 um (16,094 sites, 2,476 rows), 1.3000
+     - 939.276 x 722.520 um (17,394 sites, 2,676 rows), 1.3000
    * - notch
-     - x > 434.538 um and y > 334.260 um
+     - x > 469.638 um and y > 361.260 um
    * - lane tile
-     - 135.216 x 156.060 um (2,504 sites, 578 rows)
+     - 146.664 x 169.290 um (2,716 sites, 627 rows), core 145.584 x 168.210 um
+   * - lane slot
+     - 146.880 um (2,720 sites)
    * - channels between columns and rows
-     - 8.208 and 8.910 um
+     - 8.208 and 9.180 um (8.424 um between lanes)
    * - hub
-     - 135.216 x 321.030 um, column 2 of rows 0 and 1
-
-The outline grew from 867.672 x 667.440 um after the freeze. Lanes placed
-on the site grid stood half an M3 pitch off their pins' tracks, and the
-detailed router found no access point for some of their pins. Lanes now
-start on a 0.432 um step that the sites and the M3 and M5 tracks share, and
-with 8 um channels and margins and 4 um notch gaps on that step the next
-outline of the 1.3 aspect is the one above (run record "Top routing").
+     - 146.880 x 347.760 um, column 2 of rows 0 and 1
 
 With 12 lanes four slots are empty. A grid of 4 x 4 lane slots with the hub
 in widened channels at the inner corner would hold the 12 lanes in about a
 quarter less area. We kept the 6 x 4 grid, since its empty slots cost area
 but no target. The rules are:
 
-- The lane's core is its synthesized area with scan flops, taps and 20% growth
-  for the clock tree and repair, divided by 0.58.
+- The lane's core is its synthesized area with scan flops and taps, grown by
+  10% for the clock tree and repair, divided by 0.58. The routed lane must
+  stay at or below 58%.
 - H is a whole number of rows and W = 1.3 H on the manufacturing grid. Tiles
   are whole rows and sites, and channels between tiles are at most 12 um.
 - The notch corner falls in a channel, and the tiles and hub next to it keep

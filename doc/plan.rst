@@ -95,7 +95,9 @@ for the ports to keep their handshakes:
 - the issue unit's read side (record fill bits, read position, slot release
   and the candidate output register),
 - the ray intake (skid buffer and admission state),
-- ``rtu_ctrl_regs`` (mask, counters and the handshake). Clock gates are inserted by synthesis from
+- ``rtu_ctrl_regs`` (mask, counters and the handshake).
+
+Clock gates are inserted by synthesis from
 register enables (Yosys ``clockgate``), mapped to the kit's ICG cell, with the
 test enable tied to ``scan_en`` by the scan step. So the RTL holds no clock
 gate of its own.
@@ -663,9 +665,19 @@ failing test, and is listed here with that reason.
   ``pass_open`` in place of ``pass_start``, which agree for every taken
   beat because a second beat comes only with a pass open (assertion
   ``a_second_open``); the bench passes.
+- Commit fcbb864: the face solver chooses the axis of v at each root (see
+  Faces), since a face's axis taken at u = 0 put one minimum cap's root on
+  its apex and left 131 units of the hit out of the interval (bench case
+  ``axis``). The lane gains one stage, so ``LANE_LATENCY`` is 39. In the
+  same commit SHELLS counts the port's beat 1 transfer, since the load-bus
+  register it counted holds through a stall and a read during the stall
+  came one short (bench run ``stalls``, frozen reads). The lane's core and
+  the outline were sized again with the new netlist (see Physical plan).
 
 The top's synthesis runs with ``-nofsm`` since commit 7d99e35 (no RTL
 change). FSM extraction had re-encoded the APB side's ``ctrl_sel`` as seven
 one-hot flops, which sign-off's RTL comparison could not pair with the
 RTL's three. The outline changed after the freeze as the physical plan
-says.
+says. The top maps with ``&dch`` in place of ``dch`` since commit 4259fc4,
+because ABC's mapper crashed on the choices that ``dch`` gave for the
+netlist of commit fcbb864.

@@ -154,3 +154,13 @@ top-23,2026-12-23,3c9e9dd,rtu_top,eco,-0.0261,,-0.0190,,0,,,"threshold swaps: 17
 top-23A,2026-12-23,trial,rtu_top,eco_route,-0.0318,-0.275,-0.0053,,0,262420,,"first routed ECO, with the hold stage's planner: 10 cells sized, 110 hold cells, 241 nets rerouted; a hold cell at an input with room for part of a cell cost u_issue.head_key[6] 91.5 ps; the final stage re-applied the swap script over the resized cells; not kept"
 top-23,2026-12-23,3c9e9dd,rtu_top,eco_route,-0.0251,-0.165,0.0100,,0,262421,,"routed ECO 850 s: 10 cells sized up (setup and slew), 118 hold cells at 118 inputs (361 paths within 10 ps), 260 nets rerouted, DRT 315 -> 0; final report: setup only on input ports (worst register path -0.5 ps), no slew pin over 320 ps at SS"
 top-23,2026-12-23,3c9e9dd,rtu_top,signoff,-0.0047,-0.012,0.0084,,,8304.4,32162,"setup: 3 endpoints at SS, all from the input ray_valid; hold met at every corner; no slew pin over the limit; routing passes (no marker); LVS pass; DRC pass (1166 of 5829 windows); IR VDD 5.03% VSS 4.95%; power 341.89 mW; clocks: port skew 55.8 ps at TT, 48 clock pins over 60 ps"
+lane-15,2026-12-23,4259fc4,rtu_lane,synth,,,,,,12242.4,108040,per-root axis of the face solver; 7924 flops; core 145.584 x 168.210 um with 10% growth
+lane-15,2026-12-23,4259fc4,rtu_lane,detail_place,-0.0170,-2.50,-0.0017,,,,,ideal clocks; repair_timing 899 s (8 threads)
+lane-15,2026-12-23,4259fc4,rtu_lane,cts,-0.0013,-0.0038,0.0097,,,,,1361 s
+lane-15,2026-12-23,4259fc4,rtu_lane,global_route,-0.0966,-56.87,0.0096,,,,,770 s
+lane-15,2026-12-23,4259fc4,rtu_lane,route,-0.1196,-10.72,,,0,,,"DRT 5848 s (8 threads), 0 violations; extracted, before the swaps"
+lane-15,2026-12-23,4259fc4,rtu_lane,final,-0.0692,-0.886,0.0014,,0,14021,,"after 10 swap rounds; 28 endpoints from u_ctrl.ray_stage[1] through its enable tree to clock gates and u_buffer.active; 57.3% of the core"
+top-24,2026-12-24,4259fc4,rtu_top,synth,,,,,,4599.5,32403,"per-root axis RTL; mapped with &dch (dch crashed ABC's map)"
+top-24,2026-12-24,4259fc4,rtu_top,place,-0.0535,-66.5,,,,,,"lane-15's derated views; outline 939.276 x 722.520 um; 892 s (8 threads)"
+top-24,2026-12-24,4259fc4,rtu_top,cts,-0.0953,-30.46,-0.1303,,,,,547 s
+top-24,2026-12-24,4259fc4,rtu_top,global_route,,,,0,,,,"3187 s, mostly single-threaded repair_design on the global routes; hold stage not finished at the time of the record"

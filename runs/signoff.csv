@@ -1,20 +1,20 @@
 name,figure,value
 rtu_lane,bench_cycles,1472
-rtu_lane,bench_first_candidate_cycles,58
+rtu_lane,bench_first_candidate_cycles,59
 rtu_lane,bench_lanes,12
 rtu_lane,bench_tests_per_kcycle,2400
-rtu_lane,cell_area_um2,12398.9
-rtu_lane,core_area_um2,20788.4
-rtu_lane,die_area_um2,21101.8
+rtu_lane,cell_area_um2,13939.4
+rtu_lane,core_area_um2,24488.7
+rtu_lane,die_area_um2,24828.7
 rtu_lane,excepted_endpoints,0
 rtu_lane,exceptions,2
-rtu_lane,hold_slack_ns,8.5e-05
+rtu_lane,hold_slack_ns,0.003262
 rtu_lane,period_ns,1.0667
-rtu_lane,power_mw,27.0667
-rtu_lane,setup_slack_ns,0.005029
-rtu_lane,synth_cells,99358
-rtu_lane,timed_endpoints,28824
-rtu_lane,wire_length_um,380604
+rtu_lane,power_mw,30.9217
+rtu_lane,setup_slack_ns,-0.069209
+rtu_lane,synth_cells,112351
+rtu_lane,timed_endpoints,31884
+rtu_lane,wire_length_um,434223
 rtu_top,bench_cycles,1472
 rtu_top,bench_first_candidate_cycles,58
 rtu_top,bench_lanes,12

@@ -10,261 +10,176 @@ tiles (`rtu_lane`), each of which tests one shell against a broadcast ray every
 five cycles in a 19-bit floating-point format. The target is ASAP7 at
 937.5 MHz in an L-shaped outline.
 
-![Top of run top-22 after detailed routing: 12 lanes, hub in column 2 of rows 0 and 1 above the candidate pins, L notch to the north-east, the hub-to-lane trunks on M6 (blue) along the channel between rows 0 and 1](runs/top_floorplan.png)
+![Top of run top-24 after placement: 12 lanes, hub in column 2 of rows 0 and 1 above the candidate pins, L notch to the north-east](runs/top_floorplan.png)
 
-The picture is the routed top of run top-22 (`make top-picture` with `TOP_PICTURE_DB` set to its `6_final.odb`, halved). The trunks to both arms run on M6 (blue) over the lanes beside the channel between rows 0 and 1, and to the north arm on M7 (pink) over lane 1; the empty slots west of the north arm hold top logic, whose nets to the north lanes run on M3 and M4 (green and yellow).
+The picture is the placed top of run top-24 (`make top-picture`, halved): the lanes in pink, the top's cells in grey in the empty slots west of the north arm, in the hub's column and along the channel between lane rows 0 and 1, and the notch's blockage in purple.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench and constraints are complete,
-and the RTL is frozen at commit cfdaf3b (`doc/plan.rst`, RTL freeze, which
-lists the five later changes and their reasons; the latest, commit bb40ed0,
-takes `shell_valid` out of the shell loader's load-bus enables after
-top-17's sign-off missed setup there). The outline grew by
-1.4 x 1.1 um after the freeze, so that the lanes' pins lie on the top's
-tracks (`doc/plan.rst`, Physical plan).
+The design is **not signed off**. Commit fcbb864 changed the RTL after its
+freeze, in the lane's face solver and the shell loader's SHELLS event
+(`doc/plan.rst`, RTL freeze, lists the changes after the freeze), so the
+layouts of both levels were built again: lane-15 and top-24, on the flow of
+commit 4259fc4. The earlier layouts (lane-14, top-23) are on the previous
+RTL and outline, and their figures below are named as theirs.
 
-The lane is built by the committed flow to GDS with its abstract and timing
-views. Run lane-14 (commit df79f47, on a new machine) gave the same figures
-as lane-10, lane-11 and lane-12 at every stage, and a full `signoff run` on
-it reads OPEN: 25 checks pass, and its size is open (`runs/signoff.csv`,
-written by that run's `--record` with the same values as lane-10's;
-`runs/top_route_21.rst`); it was run again on lane-14 after the lane's
-GDS was streamed anew with the same content but a new date (OPEN again,
-25 checks passing, size open; `runs/top_route_23.rst`). The top's sign-off of top-23 ran as `--only`
-runs with `--record`, which wrote the top's figures into
-`runs/signoff.csv` check by check (the clocks, LVS and DRC runs have no
-figure to record and report an error on the record item for that).
+What changed, and why:
 
-The top was last built at commit 3c9e9dd on lane-14's views (run top-23,
-`runs/top_route_23.rst`). That commit adds a routed ECO stage
-(`flow/top/eco_route.tcl`) after the ECO's threshold swaps: on the
-routed database with extracted parasitics it sizes up the slowest cell of
-each path near the setup limit and the drivers of nets near the slew
-limit, puts hold chains of whole cells at inputs whose setup slack takes
-them, and routes the touched nets again. It also closes the M7 and M6
-tracks by the notch's edges on which the router had left top-22's six
-spacing markers. Top-23 reuses top-22's placement, tree, global route and
-hold stage (their stages' inputs were unchanged but for a comment), so its
-figures up to the hold stage are top-22's (placement -107.9 ps, the tree
--71.2 ps and hold -115.7 ps, on the global routes after the hold chains
--157.0 ps setup and -30.7 ps hold). Top-23's figures:
+- The face solver chooses the axis of `v = (-x0) / dx` at each root, the
+  one on which `|dx|` is larger, instead of once per face at u = 0, which
+  for some caps put the root on the apex and dropped most of the hit
+  (`doc/plan.rst`, Faces). The lane latency is 39 cycles, and the
+  first-candidate latency 59.
+- SHELLS counts the shell port's beat 1 transfers, so a read during a stall
+  is exact (`doc/interface.rst`, APB registers).
+- The lane's core is sized from its netlist with 10% growth (145.584 x
+  168.210 um), so the routed lane is at 57.3% against 58%; the outline
+  follows at 939.276 x 722.520 um.
+- The lane's timing views carry the lane side's 5% OCV in their setup and
+  hold arcs (see Hand-off below).
+- The handshake synchronizers' four flops are on their domain's scan chain;
+  the six reset synchronizer flops alone are off the chains.
+- Flat timing gives verdicts and fails on skew over 100 ps and on stall,
+  broadcast, load-bus or whole-design slack that is not positive.
 
-- Detailed route: no marker left (1,324 s on 12 threads; top-22: 6 at
-  the notch). After the threshold swaps setup -26.1 ps and hold -19.0 ps
-  by the flow's own timing. The routed ECO (850 s) sized up 10 cells
-  (`load_data[215]` and `[251]`, four `load_id` registers and four
-  buffers) and put 118 hold cells at 118 inputs, among them the
-  broadcast registers' shared D pins, and routed 260 nets again without
-  a marker. The final report reads hold +10.0 ps, no pin over the slew
-  limit, and setup -25.1 ps only on input ports (`ray_valid`), whose
-  budgets sign-off counts otherwise.
-- Sign-off (`--only` runs with `--record`, each with its own `--out`,
-  `build/so23`): PASS lock, design, size (32,162 synthesized cells),
-  structure, equiv, rtl, crossings (9 of 9), placement, grid, macros,
-  gatesim (24 of 24), parasitics, corners (11 of 11), sdc (21 of 21),
-  constrained (19 of 19) and exceptions (3 of 3). Hold passes in both
-  modes at every corner (worst +8.4 ps; top-22: -19.6 ps at FF), and
-  electrical passes (no slew pin over 320 ps; top-22: 6 at SS); both
-  report only that their pending rows are to be removed, as they now are.
-  Setup misses by 4.7 ps at SS on 3 of 21,569 endpoints (-0.012 ns in
-  all; top-22: -18.7 ps on 12), all `u_ray_intake.head_rays[0]` to `[2]`
-  from the input `ray_valid`. Clocks pass 12 of 16 items, as on top-22:
-  port skew 55.8 ps at TT and 54.7 ps at FF against 53.3 ps
-  (`lane_stall[11]`), clock-pin slew 175.4 ps at TT on 48 pins.
-  Routing passes (no marker; top-22: three M6 spacings at the notch),
-  LVS passes (7 of 7), and DRC passes on the check's draw of 1,166 of
-  5,829 windows, leaving 305,418 markers in 19 rules that stock blocks
-  break too unjudged, as it says.
-  Power passes (341.89 mW at TT on the workload, each lane at its own
-  27.07 mW), and IR is open as on top-22: VDD 5.03% at lane 11's supply
-  node and VSS 4.95% at lane 0's, against 2.5%; the top's own cells read
-  at most 2.43%. Levels is open, since the lane's own run is open on its
-  size. (A first power and IR run read the lanes with no power, while
-  the lane's sign-off folder was being rewritten; it was run again,
-  `runs/top_route_23.rst`.)
-  The function checks (bench, coverage, mutants, goals) read only the RTL
-  and the bench, which top-23 did not change; they stand from top-22's
-  sign-off (`runs/top_route_22.rst`).
-- Own checks on top-23 (`make check-outline check-targets-top
-  check-scan-top`, with `-o` on both final databases): the outline check
-  passes; SLVT is 10.2% of the top's own cells (5,941 of 58,050) and 14.6%
-  of the block (196,477 of 1,346,646); the scan flush passes on all six
-  chains (7,684 scan flops on chains, the reset synchronizers' 10 flops
-  exempt). Flat timing (`make flat-timing` with
-  `FLAT_DIR=build/flat_timing23` and the top's netlist and SPEFs from
-  `build/so23/timing`, the lane's from its new sign-off; 1,161 s at SS
-  and 817 s at FF, one corner at a time) reads as on top-22: setup
-  -66.2 ps at SS (the broadcast into lane 8's `origin[9]`), hold -66.5 ps
-  at SS and -43.9 ps at FF (into `u_sort.record_exit`); the load bus
-  -26.3 ps into lanes 2 and 3 and +8.4 ps into lanes 10 and 11; the stall
-  path +291.4 ps setup and +83.4 ps hold at FF; compute-domain skew
-  205.6 ps at SS and 149.8 ps at FF.
+Lane-15 (`make lane THREADS=8`, `runs/lane_route_15.rst`): placement
+-17.0 ps with ideal clocks, the tree -1.3 ps, global routing -96.6 ps,
+detailed routing 0 violations (5,848 s), and after the threshold-swap ECO
+-69.2 ps. Its full `signoff run` (with `--record`) reads FAIL: setup misses
+by 69.2 ps at SS on 28 of 15,899 endpoints (-0.886 ns in all), all from the
+ray valid pipeline's `u_ctrl.ray_stage[1]` through its enable tree across
+the lane to clock gates and the shell buffer's `active` registers, and the
+size is 108,040 cells against 81,000. Both now stand in `signoff/pending`.
+Lane-15's hold is +3.3 ps at FF, its IR drop 0.216%, its power 30.92 mW at
+TT on the workload, and its clock skew 68.1 ps (latency 329 ps); 24 checks
+pass, among them LVS, DRC (on the check's draw of 51 of 255
+windows), routing, gatesim, equiv and rtl. The routed lane is at 57.3% of
+its core and passes the utilization target, and its scan flush passes on 4
+chains of 1,981 flops.
 
-Top-22 (commit d84c0bf, `runs/top_route_22.rst`) had these figures:
+Top-24 (`make top THREADS=8` on lane-15's views, `runs/top_route_24.rst`)
+has run through its global-route stage and was in its hold stage when
+this record was written (first round: 14,461 chain cells planned at 9,672
+inputs). It has no routed database, so the top is not signed off on this
+RTL. Its figures so far: placement -53.5 ps with
+ideal clocks (TNS -66.5 ns; aim -53 ps), the tree -95.3 ps setup and
+-130.3 ps hold with placement parasitics, and the global-route stage
+(3,187 s, single-threaded slew repair for most of it) with no overflow.
+The outline check passes on its placement (`make check-outline`
+with `TOP_CHECK_DB` set to `3_place.odb`), and the scan swap leaves exactly
+the six reset synchronizer flops plain (7,689 scan flops).
 
-- Flat timing (`make flat-timing` with `FLAT_DIR=build/flat_timing22`,
-  `FLAT_TOP_NETLIST` and the top's SPEFs from the sign-off run
-  `build/so22/timing`, and lane-14's from its sign-off; 898 s at SS and
-  847 s at FF, one corner at a time): the whole design reads setup
-  -66.0 ps at SS (the broadcast into lane 8's `origin[9]`) and hold
-  -66.5 ps at SS and -43.9 ps at FF (into `u_sort.record_exit`; top-21:
-  -68.3, -67.5 and -44.6 ps). From the hub into the lanes, the broadcast
-  misses setup into lanes 8 to 11 (worst -66.0 ps) and the load bus into
-  lanes 2 and 3 (-25.7 ps; lanes 10 and 11 now +8.5 ps against -24.2 ps);
-  the stall path keeps +291.4 ps of setup and +83.4 ps of hold at FF.
-  The compute-domain skew across the hierarchy is 205.7 ps at SS and
-  149.8 ps at FF against 100 ps (top-21: 212.0 and 154.2 ps). 8,939
-  drivers have no parasitics and 4,082 part of them: a net that crosses
-  a lane's edge keeps only its driver's side.
-- Sign-off of top-22: setup -18.7 ps at SS on the load bus, hold -19.6 ps
-  at FF from the ray store into the broadcast registers, 6 slew pins at
-  SS, IR VDD 5.03% and VSS 4.95% at the lanes' supply nodes, routing
-  failing on the router's 6 markers at the notch; DRC passed on the
-  check's draw of 1,166 of 5,829 windows.
+The top's last routed and signed-off layout is top-23 (commit 3c9e9dd, on
+lane-14's views and the previous RTL and outline, `runs/top_route_23.rst`).
+Its sign-off read PASS on every check but setup (-4.7 ps at SS on 3
+endpoints from the input `ray_valid`), clocks (port skew 55.8 ps at TT
+against 53.3 ps, clock-pin slew 175.4 ps on 48 pins), IR (VDD 5.03% and
+VSS 4.95% at the lanes' supply nodes against 2.5%) and levels (the lane's
+own run open); power was 341.89 mW. Its lane views carried no OCV. Flat
+timing of top-23 fails the verdicts that `scripts/flat_timing.tcl` now
+gives: skew 205.6 ps at SS and 149.8 ps at FF, broadcast setup -66.2 ps,
+load bus -26.3 ps and hold -66.5 ps at SS into `u_sort.record_exit`.
+These figures stand in `signoff/pending` until top-24 is measured.
 
-The earlier tops: top-21 (commit 8c3f07c, `runs/top_route_21.rst`) read
-setup -72.3 ps and hold -21.5 ps at sign-off, with 44 slew pins at SS and
-DRC passing on the check's 1,166 windows; top-19 (commit e9406cd,
-`runs/top_route_19.rst`) setup -146.9 ps, hold -29.8 ps and 149 slew
-pins; top-17 (`runs/top_route_17.rst`) setup -89.6 ps
-and hold -28.9 ps; top-16 (flow e256c63) setup -31.7 ps, hold -5.0 ps
-and 23 slew pins; top-15 (flow 9f82bbc, `runs/top_route_14.rst`) setup
--31.6 ps and hold -24.2 ps with 8 router markers at the notch; top-14 was
-the first top placed on the views of the lane as built. Figures name
-their run in `runs/runs.csv`; the lane's figures below come from commit
-de3774b's flow (lane-10, rebuilt as lane-11, lane-12 and lane-14), the
-others from the run named.
+Figures name their run in `runs/runs.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
-| first-candidate latency | at most 64 cycles | 58 | testbench `latency`, sign-off of lane-10 |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 99,358, top own 32,174 (4,567.2 um2) | synthesis of lane-10 (and lane-11 and lane-12, the same netlist) and of the top at bb40ed0; lane size open |
-| lane setup slack at placement | within 5% of the period (-53 ps) | -47.6 ps | lane-10, ideal clocks, SS |
-| top setup slack at placement | within 5% of the period (-53 ps) | -107.9 ps, 3 endpoints (top-19: -76.1 ps, top-17: -53.3 ps) | top-21, ideal clocks, SS |
-| top slack after the tree | met at SS and FF | setup -71.2 ps, hold -115.7 ps (top-19: -88.4 ps, -182.7 ps) | top-21, placement parasitics |
-| top slack, routed | met at SS and FF | setup -4.7 ps at SS (3 of 21,569 endpoints, -0.012 ns in all, from the input `ray_valid`); hold met, worst +8.4 ps; top-22: -18.7 ps and -19.6 ps; top-21: -72.3 ps and -21.5 ps | sign-off of top-23 (`--only` run with `--record`, SPEF of sign-off's own extraction) |
-| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.0 ps | sign-off of lane-10, lane-12 and lane-14 |
-| lane hold slack, routed | met at SS and FF | +0.085 ps | sign-off of lane-10, lane-12 and lane-14 |
-| lane utilization | 58% | 60.0% of the core after routing (12,474 of 20,788 um2) | lane-10 and lane-14, `scripts/check_targets.tcl` |
-| outline | 1.3:1 L, north-east quarter free | 869.076 x 668.520 um, 1.3000, check passes | top-23, `scripts/check_outline.tcl` |
-| channels | at most 12 um | 8.208 um between columns, 8.910 um between rows | top-12 floorplan |
-| SLVT share | at most 35% of cells | lane 14.8% (15,878 of 107,383); top's own 10.2% (5,941 of 58,050); block 14.6% (196,477 of 1,346,646) | lane-14 and top-23, `scripts/check_targets.tcl` |
-| clock skew | at most 100 ps across the hierarchy | 205.6 ps at SS and 149.8 ps at FF across the hierarchy (top-22: 205.7 and 149.8 ps; top-21: 212.0 and 154.2 ps); lane alone 53.9 ps (latency 322 ps) | flat timing of top-23 and lane-14; sign-off of lane-10 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.208%; top VDD 5.03% and VSS 4.95% at the lanes' supply nodes, where the analysis feeds each lane's current in at the middle of its supply straps (fails; top-19: VDD 15.08%), the top's own cells at most 2.43% | sign-off of lane-10; sign-off of top-23 |
-| lane power | (none) | 27.1 mW at TT on the workload | sign-off of lane-10, lane-12 and lane-14 |
-| top power | (none) | 341.89 mW at TT on the workload, the 12 lanes at their own 27.07 mW each | sign-off of top-23 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,790 flops, all 7,160 flops, flush passes; top: 4 chains through the 12 lanes and two hub chains, all 7,684 scan flops, flush passes, with the reset synchronizers' 10 flops off the chains | lane-10 to lane-14, top-12 to top-23, `scripts/scan_flush.py` |
+| first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-15's sign-off and CI at commit 90ab518) |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,040; top own 32,403 (4,599.5 um2, before buffers and ties are set aside) | synthesis of lane-15 and of the top at commit 4259fc4; lane size open |
+| lane setup slack at placement | within 5% of the period (-53 ps) | -17.0 ps | lane-15, ideal clocks, SS |
+| top setup slack at placement | within 5% of the period (-53 ps) | -53.5 ps | top-24, ideal clocks, SS |
+| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | -69.2 ps (28 endpoints; lane-14: +5.0 ps) | sign-off of lane-15 |
+| lane hold slack, routed | met at SS and FF | +3.3 ps at FF (lane-14: +0.085 ps) | sign-off of lane-15 |
+| top slack, routed | met at SS and FF | not measured on this RTL (top-24 is not routed); top-23: setup -4.7 ps at SS on 3 endpoints from the input `ray_valid`, hold met, on views without OCV | sign-off of top-23 |
+| lane utilization | 58% | 57.3% of the core after routing (14,021.3 of 24,488.7 um2; lane-14: 60.0%) | lane-15, `scripts/check_targets.tcl` |
+| outline | 1.3:1 L, north-east quarter free | 939.276 x 722.520 um, 1.3000, check passes on the placement | top-24 floorplan |
+| channels | at most 12 um | 8.424 um between lanes' columns, 9.180 um between rows | top-24 floorplan |
+| SLVT share | at most 35% of cells | lane 14.9% (18,054 of 121,318); top not measured on top-24 (top-23: 10.2% of its own cells) | lane-15 and top-23, `scripts/check_targets.tcl` |
+| clock skew | at most 100 ps across the hierarchy | 205.6 ps at SS and 149.8 ps at FF (top-23, previous RTL and outline; fails); not measured on top-24 | flat timing of top-23 and lane-14 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.216%; top VDD 5.03% and VSS 4.95% (top-23, fails) | sign-off of lane-15; sign-off of top-23 |
+| lane power | (none) | 30.92 mW at TT on the workload (lane-14: 27.07 mW) | sign-off of lane-15 |
+| top power | (none) | 341.89 mW at TT on the workload (top-23) | sign-off of top-23 |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,981 flops, all 7,924 flops, flush passes (lane-15); top: the scan swap leaves only the six reset synchronizer flops plain (top-24); the top's flush was last run on top-23, when ten flops were off the chains | `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top's setup (top-23): -4.7 ps at SS on 3 endpoints,
-  `u_ray_intake.head_rays[0]` to `[2]` from the input `ray_valid`, whose
-  budget takes 0.427 ns after the clock reaches the port's register. The
-  path runs through two of the placer's buffers to an INVx1 that takes
-  75.5 ps driving 2.1 fF, then a NOR2x2 at a 78.7 ps slew; the routed ECO
-  sizes only the slowest-slewing cell of a path, here the NOR2x2, which
-  has no stronger master. The flow's own final report reads this path
-  -25.1 ps with its own input budget.
-- The top's placement misses its aim: -107.9 ps with ideal clocks
-  (top-21, shared by top-22), against -53 ps, on three endpoints: the
-  load bus into the bad-shell event register `u_ctrl_regs.counted[6]`
-  over three long wires, and `cand_ready` into the stall copies of lanes
-  0 and 1.
-- IR drop at the top: VDD 5.03% and VSS 4.95% against 2.5% (top-23, as
-  top-22 and top-21; top-19: VDD 15.08%, on a rail that the grid now
-  reaches). The worst nodes are the lanes' supply terminals; the top's
-  own cells read at most 2.43%. Read in OpenROAD's power-grid source,
-  which the check runs, and not measured: an instance's supply pin gets
-  one node at the pin's average position, joined by 1 mOhm edges to a
-  node at the middle of each of the pin's shapes. Each lane's 27.07 mW
-  (38.7 mA) thus enters the top's grid at the middle of its 26 M5 supply
-  straps, on one row across the lane (lane 11's node at (791.592,
-  87.21 um), its centre at (793.37, 87.21 um)), where the lane draws it
-  along the straps' 155 um. How far the drop falls with the current
-  spread along them has not been computed.
-- The top's clocks (top-23, as top-22): port skew 55.8 ps at TT and 54.7 ps at FF
-  against 53.3 ps, on two registers each, the worst the stall copy of
-  lane 11, late; at SS the stall copy of lane 0 is the farthest, 50.6 ps
-  early. The balance brings each stall copy within 20 ps of the hub's
-  median leaf at SS only, and the port registers' mean is not its aim.
-  Clock-pin slew up to 175.4 ps at TT against 60 ps on 48
-  pins, on gated leaves whose registers stand in a strip 127 um long along
-  the channel between lane rows 0 and 1; a smaller sink-cluster diameter
-  did not reach those leaves and was not kept.
-- DRC at the top passed on top-23 on the check's draw of 1,166 of 5,829
-  windows; the other windows were not checked in that run.
-- The OpenROAD crash is avoided, not understood: on top-18's netlist a
-  session that timed global routes after netlist edits crashed in the
-  timer (signal 11, ORD-2018), while top-17's netlist passed the same
-  steps (`runs/top_route_19.rst`). The hold stage keeps its chain edits
-  and its timed routes in separate sessions; the clock balance and the
-  slew repair of the global-route stage, and since top-22 the slew
-  repair in the hold stage's report step, edit and time in one session,
-  and did not crash on top-19, top-21 or top-22.
-- The lane's input buffers stand up to 100 um from their pins (lane-10's
-  `input434` for `load_data[4]`), so its timing view gives 124 of 544 pins
-  over 10 fF and up to 22.6 fF. Lane-13 set each port buffer on the free
-  sites nearest its pin before placement: its tree-stage view gave the
-  data pins at most 3.5 fF (median 1.8 fF), placement -26.2 ps and the
-  tree -19.3 ps, but global routing stopped with congestion (GRT-0232)
-  and the change was not kept; packing 532 buffers along the pin edge is
-  the likely cause, not yet confirmed from the congestion map
-  (`runs/top_route_20.rst`). A top trial on lane-13's early views still
-  missed setup by 279.8 ps on the load bus after the hold stage, so the
-  pins' load is not what limits that bus.
-- Flat timing (top-23, `build/flat_timing23/summary.txt`) reads hold
-  worse than the top's sign-off with the lane's views: -66.5 ps at SS and
-  -43.9 ps at FF against +16.3 and +8.4 ps, into the sort network's
-  `u_sort.record_exit` registers, as on top-22 and top-21 (-67.5 and
-  -44.6 ps). Setup reads -66.2 ps, the broadcast into lanes 8 to 11,
-  against the top's sign-off's -4.7 ps on the input `ray_valid`. A net that
-  crosses a lane's edge keeps only its driver's side of the parasitics,
-  which makes hold read worse than it is by that side's wire delay; the
-  rest of the difference was not explained. The compute-domain skew
-  across the hierarchy is 205.6 ps at SS and 149.8 ps at FF against
-  100 ps: the hub's registers are clocked up to 986 ps at SS and the
-  lanes' from 781 ps.
-- The lane's hold at sign-off is +0.085 ps, which leaves no margin for the
-  4 to 6 ps by which flat timing can read hold inside a block worse.
-- The lane is 95,539 cells against the specification's limit of 81,000
-  (1.5 times 54,000), listed in `signoff/pending`. The F19 datapath needs
-  them (`doc/plan.rst`, Size and lane count).
-- With 12 lanes four of the outline's 16 lane slots are empty.
-- Mutants that survive the draw: top 16 (a ray-intake condition) and 23 (the
-  first stage of the APB side's copy of the compute reset), lane 8, 90 and
-  91, which the testbench's author judged equivalent or not observable
-  against the specification. The specification does not state the release
-  delay of the STATUS reset bit, nor that broadcast data is held between
-  pulses, which would make 23 and 91 testable.
+- The top on this RTL: top-24 has not been routed, so neither the top's
+  sign-off, its own checks on the final database, flat timing nor the
+  top-level figures above (setup, clocks, IR, power, DRC, LVS) are measured
+  on it. The derated lane views take the lane side's OCV into the top's
+  timing for the first time, so the paths into the lanes will read 20 to
+  40 ps worse than on top-23.
+- Lane setup: -69.2 ps at SS on 28 endpoints (lane-15), all from
+  `u_ctrl.ray_stage[1]`, whose clock comes through a clock gate and whose
+  enable crosses the grown tile (`runs/lane_route_15.rst`). Clocking it
+  from the ungated tree or copying it per part of the shell buffer are the
+  likely mends; neither is tried, and either needs a new lane layout.
+- Lane size: 108,040 cells against 81,000 (1.5 times 54,000); the F19
+  datapath needs them (`doc/plan.rst`, Size and lane count).
+- The lane's hold at sign-off is +3.3 ps at FF, which leaves little margin
+  for the 4 to 6 ps by which flat timing can read hold inside a block worse.
+- The top's IR drop, clocks and setup, as read on top-23 (above).
+- Flat timing of top-23 fails its verdicts (above); `make flat-timing` was
+  not run on this RTL.
+- The derated views bound each check from above: the hold arcs carry
+  0.05 times the libraries' largest hold time (4.0 ps at SS) for every pin,
+  and the view's input arcs are written at an ideal input slew, which on
+  the stand-in block reads 2.4 ps of setup optimistic without any derate.
+- Mutants that survive the draw: top 16 (a ray-intake condition) and 23
+  (the first stage of the APB side's copy of the compute reset); lane 8,
+  90 and 91, which the testbench's author judged equivalent or not
+  observable, and 5 (`u_ctrl.ray_stage[38]` stuck at 1) and 107
+  (`context_good`'s term inverted), which are new with the extra solver
+  stage and have not been analysed. The specification now gives the
+  release of STATUS bit 0, but the bench does not test it, so 23 stays.
+- Yosys-abc's map crashes on the top's netlist after `dch`; the top maps
+  with `&dch` (`flow/synth/top_area.abc`). The crash is avoided, not
+  understood.
+- The OpenROAD timer crash of top-18's netlist is avoided, not understood
+  (`runs/top_route_19.rst`): the hold stage keeps its chain edits and its
+  timed routes in separate sessions.
 - The four-state reset check runs in Icarus, which takes the else branch on
-  an unknown condition, so a missing reset can hide behind it (a missing APB
-  reset did). It proves that no unknown reaches a control output, not that
-  every flop is reset.
-- Flat timing reads each level's SPEF; OpenSTA keeps one parasitic network a
-  net, so a net that crosses a lane pin keeps only the top's side.
-- The one-ulp widening does not cover the F19 rounding error (up to 2.9 ulps
-  in the model), as `doc/plan.rst` says.
-- `rtl/rtu_f19_add.sv` and `rtl/rtu_f32_sub.sv` share a two-path adder at two
-  widths, the divider and square root share their recurrence step, and
+  an unknown condition, so a missing reset can hide behind it. It proves
+  that no unknown reaches a control output, not that every flop is reset.
+- Flat timing reads each level's SPEF; OpenSTA keeps one parasitic network
+  a net, so a net that crosses a lane pin keeps only the top's side.
+- Repeats that `duplicates` lists: the face solver's six products with u
+  are six instances of one shape (a generate loop over the operands would
+  do), `rtl/rtu_f19_add.sv` and `rtl/rtu_f32_sub.sv` share a two-path adder,
+  the divider and square root share their recurrence step,
   `flow/lane/views.tcl` and `flow/top/views.tcl` share their constraint
-  filter (`duplicates`); each pair could be one. `flow/top/global_route.tcl`
-  and `flow/top/detail_route.tcl` repeat the shape of the shared stages,
-  the first with the lane stand-ins (`flow/top/routes.tcl`) and a second
-  clock balance, the second with a bounded pass count; the hold stage
-  (`flow/top/hold.tcl`) repeats the stage reports of the others. The
-  routed ECO (`flow/top/eco_route.tcl`) repeats the slew report reading of
-  `flow/top/eco.tcl` and the path reading of `flow/top/hold_fix.tcl`;
-  sharing them would change those stages' scripts and run them again.
+  filter, and `flow/top/eco_route.tcl` repeats the slew report reading of
+  `flow/top/eco.tcl` and the path reading of `flow/top/hold_fix.tcl`.
 - `make signoff` and `make own-checks` have not run end to end.
+- With 12 lanes four of the outline's 16 lane slots are empty.
 - At the top, legalization and the clock tree go through two wrappers in
-  `flow/top/open.tcl` (a 300 um legalization window, and macro clusters of
-  at most 50 um), and the grid stage does not run `check_power_grid`, which
-  took 18 minutes; sign-off's grid check stands in for it.
-- CI takes about 20 minutes, mostly the mutant draw at the top.
+  `flow/top/open.tcl`, and the grid stage does not run `check_power_grid`;
+  sign-off's grid check stands in for it.
+- CI takes about 20 minutes (20.3 at commit 90ab518), mostly the mutant
+  draw.
+
+## Hand-off
+
+Each level hands over its GDS (`6_final.gds`), abstract (`rtu_lane.lef`,
+`rtu_top.lef`), netlist and a Liberty view for each corner
+(`rtu_lane_slow.lib`, `_fast.lib`, `_typical.lib`, one corner a session).
+`write_timing_model` leaves `set_timing_derate` out of a view, and a
+derate set at the level above reaches only the view's delay arcs (clock to
+output), not its setup and hold arcs. So `flow/lane/derate_view.py` writes
+the lane's 5% OCV into those arcs from the view as written
+(`rtu_lane_CORNER.written.lib`): each setup value V becomes
+1.05 V + 0.10 L and each hold value H becomes 0.95 H + 0.10 L + 0.05 h,
+with L the view's largest clock insertion (372.0 ps at SS on lane-15) and
+h the libraries' largest hold time. This bounds the derated check from
+above, and `make check-views-derate` shows it on a stand-in block against
+its netlist. A user of the views must therefore not derate their check arcs
+again (no `set_timing_derate -cell_check`), and should keep the cell and
+net derates of `constraints/rtu_top.func.sdc`, which cover the clock to
+output arcs.
 
 ## Using it
 
@@ -275,12 +190,13 @@ Icarus Verilog, OpenSTA (`sta`), KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test; lock, design, bench, mutants and coverage at both levels; the lane through global placement with its early sign-off and floorplan check (and that check's bad-input test); the top's early sign-off |
+| `make ci` | the test command: model self-test; lock, design, bench, mutants and coverage at both levels; the lane through global placement with its early sign-off and floorplan check (and that check's bad-input test); the views' derate test; the top's early sign-off |
 | `make lane` | the lane to GDS, with its abstract and a Liberty view for each corner |
 | `make top` | the top to GDS with its abstract and a Liberty view for each corner, on the lane's views |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the lane and then the top, and our own checks |
-| `make own-checks` | four-state reset simulation, utilization and SLVT share, scan flush at both levels, outline and channels, flat timing, each with its bad-input test |
+| `make own-checks` | four-state reset simulation, utilization and SLVT share, scan flush at both levels, outline and channels, the lane views' derate against a stand-in netlist, flat timing, each with its bad-input test |
 | `python3 model/gen_cases.py --lanes 12` | regenerates the test vectors in `tests/cases` |
+| `python3 model/accuracy.py` | measures the model's intervals against float64 geometry |
 
 On a machine of 47 GB, sign-off's LVS at the top finished only with a
 swap file beside the memory (40 GB, `fallocate`, `mkswap`, `swapon`); its

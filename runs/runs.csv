@@ -163,4 +163,5 @@ lane-15,2026-12-23,4259fc4,rtu_lane,final,-0.0692,-0.886,0.0014,,0,14021,,"after
 top-24,2026-12-24,4259fc4,rtu_top,synth,,,,,,4599.5,32403,"per-root axis RTL; mapped with &dch (dch crashed ABC's map)"
 top-24,2026-12-24,4259fc4,rtu_top,place,-0.0535,-66.5,,,,,,"lane-15's derated views; outline 939.276 x 722.520 um; 892 s (8 threads)"
 top-24,2026-12-24,4259fc4,rtu_top,cts,-0.0953,-30.46,-0.1303,,,,,547 s
-top-24,2026-12-24,4259fc4,rtu_top,global_route,,,,0,,,,"3187 s, mostly single-threaded repair_design on the global routes; hold stage not finished at the time of the record"
+top-24,2026-12-24,4259fc4,rtu_top,global_route,,,,0,,,,"3187 s, mostly single-threaded repair_design on the global routes"
+top-24,2026-12-24,9e60353+hold.tcl,rtu_top,hold,,,,0,,,,"4 rounds: 14,461 + 211 + 125 chain cells, 549 given back; stopped after an hour in the report step's incremental route"

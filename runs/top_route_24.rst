@@ -66,10 +66,68 @@ Stages
 
 The global-route stage took 3,187 s against about 660 s on top-21, almost
 all of it in the single-threaded ``repair_design`` on the global routes,
-with no overflow. The hold stage's first round planned 14,461 chain
-cells at 9,672 inputs (9,724 paths within 25 ps); the stage was still
-running when this record was written, and its figures, detailed routing,
-the ECOs and the final database are not in it.
+with no overflow.
+
+Hold stage
+----------
+
+The first start of the hold stage planned 14,461 chain cells at 9,672
+inputs in its first round (9,724 paths within 25 ps). Most of them are
+scan shift paths (``SI`` pins, about 7,800 cells) and the two ports'
+registers: 1,143 cells at 284 inputs of the shell loader's ``load_data``
+and 1,203 at 272 of the ray intake's ``skid_data``. The second round's
+global route then stopped the stage (GRT-0116): after 30 congestion
+iterations in 37 minutes, 5 edges stayed over by one track, on M4 and M6
+at x = 462.8 to 464.0 um and y = 454.3 to 472.0 um, beside the shell
+port's pins on the notch's west edge. The nets there are the port's own
+(``shell_data[213]``, ``[261]``, ``[297]`` and others) and chain nets.
+Round 1's legalization had moved cells up to 50.1 um.
+
+The stage was changed (``flow/top/hold.tcl``): chain cells are legalized
+with a site free on either side, and the plan's routes, from which only
+timing is read, may end with overflow. The second start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - paths within 25 ps
+     - cells planned
+     - given back for setup
+     - largest move (um)
+     - overflow
+   * - 1
+     - 9,724
+     - 14,461 at 9,672 inputs
+     - 0
+     - 64.4
+     - 0
+   * - 2
+     - 162
+     - 211 at 159 inputs
+     - 412 at 329 inputs
+     - 3.0
+     - 0
+   * - 3
+     - 121
+     - 125 at 117 inputs
+     - 74 at 74 inputs
+     - 4.5
+     - 0
+   * - 4
+     - 0
+     - 0
+     - 63 at 63 inputs
+     - 0.0
+     - 0
+
+The report step's global route was clean (4.57% of the resource used,
+1,413,862 um, 7.5 minutes). Its slew repair's legalization moved cells up
+to 44.7 um without the padding, which the report step did not yet have,
+and the incremental route after it was still in its congestion
+iterations (``FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::endIncremental``) an hour later. The run was stopped
+there, at 05:58. The stage now sets the padding for all its steps.
 
 Not run
 -------
@@ -77,4 +135,4 @@ Not run
 Top-24 has no routed database, so its sign-off, flat timing, the scan
 flush and the targets check at the top were not run. The timing of the
 paths into the lanes with the derated views is known only from the stages
-above.
+above. The next top is built on lane-16's views.

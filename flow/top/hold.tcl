@@ -30,17 +30,30 @@ stand_in_views
 open_block $dir/current.odb built
 hold_state_read $dir/state.tcl
 
-proc route_and_estimate {} {
+# Chain cells keep a site free on either side in every legalization of the
+# stage. Packed tight beside the shell port's registers, top-24's first
+# round left no M4 or M6 track free there for the port's own nets. With the
+# padding in the apply step alone, the report step's incremental route after
+# the slew repair's legalization was still in its congestion iterations
+# after an hour.
+set_placement_padding -masters $hold_master -left 1 -right 1
+
+proc route_and_estimate {args} {
   foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $adjustment
   }
-  global_route -congestion_iterations 30 -verbose
+  global_route -congestion_iterations 30 -verbose {*}$args
   estimate_parasitics -global_routing
 }
 
 switch $step {
   plan {
-    route_and_estimate
+    # A plan only reads timing from these routes, so a few overflowing
+    # edges are let through here. On top-24 the second round's route ended
+    # with 5 edges over by one track beside the shell port, and its 30
+    # congestion iterations took 37 minutes. The report step's route, whose
+    # guides the detailed router takes, must still be clean.
+    route_and_estimate -allow_congestion
     lassign [plan_hold_round $hold_margin $cell_delay $slow_factor $setup_reserve $max_chain \
       $::env(HOLD_CHAIN)] trims fixes paths
     set give_back 0

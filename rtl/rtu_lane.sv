@@ -45,7 +45,7 @@ module rtu_lane (
   logic        advance;
   logic        ray_load;
   logic        swap;
-  logic        transforming;
+  logic [rtu_pkg::ACTIVE_PARTS-1:0] transforming;
   logic [3:1]  transform_enable;
   logic [2:0]  vertex_write;
   logic [2:0]  history_load;

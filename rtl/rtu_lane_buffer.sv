@@ -8,7 +8,7 @@ module rtu_lane_buffer (
   input  logic         load_sel,
   input  logic [287:0] load_data,
   input  logic         swap,
-  input  logic         transforming,     // a pair in the first transform stage
+  input  logic [rtu_pkg::ACTIVE_PARTS-1:0] transforming, // a pair in transform stage 1, a copy a part
   output logic [191:0] pair,             // vertex pair for the transform
   output logic         active_valid,
   output logic         active_bad
@@ -63,22 +63,29 @@ module rtu_lane_buffer (
   end
 
   // ACTIVE BUFFER
-  logic [575:0] active;
-  logic         rotate;
-
-  assign rotate = advance & transforming;
-
   // The swap stores the vertex pairs (v1, w1), (v0, v2) and (w0, w2), which
   // rotate down after each transform cycle, so the subtractors read bits
   // 191:0 without a selector. Three rotations restore the order for the next
   // ray. Rays are five cycles apart, so a swap never meets a rotation. The
   // data select therefore comes from the valid pipeline, and the broadcast
-  // ports reach only the clock enable instead of all 576 selects.
-  always_ff @(posedge clk) begin
-    if (swap | rotate) begin
-      active <= transforming ? {active[191:0], active[575:192]}
-                             : {shadow_high[287:192], shadow_high[95:0], shadow_low[287:192],
-                                shadow_low[95:0], shadow_high[191:96], shadow_low[191:96]};
+  // ports reach only the clock enable instead of all 576 selects. Each part
+  // of the buffer has its own copy of the select.
+  localparam int PART_W = 576 / rtu_pkg::ACTIVE_PARTS;
+
+  logic [575:0] active;
+  logic [575:0] rotated;
+  logic [575:0] loaded;
+
+  assign rotated = {active[191:0], active[575:192]};
+  assign loaded = {shadow_high[287:192], shadow_high[95:0], shadow_low[287:192],
+                   shadow_low[95:0], shadow_high[191:96], shadow_low[191:96]};
+
+  for (genvar k = 0; k < rtu_pkg::ACTIVE_PARTS; k++) begin : g_active
+    always_ff @(posedge clk) begin
+      if (swap | advance & transforming[k]) begin
+        active[PART_W * k +: PART_W] <= transforming[k] ? rotated[PART_W * k +: PART_W]
+                                                        : loaded[PART_W * k +: PART_W];
+      end
     end
   end
 

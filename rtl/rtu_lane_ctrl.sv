@@ -24,7 +24,7 @@ module rtu_lane_ctrl #(
   output logic                 advance,
   output logic                 ray_load,
   output logic                 swap,
-  output logic                 transforming,      // a pair in transform stage 1
+  output logic [rtu_pkg::ACTIVE_PARTS-1:0] transforming, // a pair in transform stage 1, a copy a part
   output logic [3:1]           transform_enable,
   output logic [2:0]           vertex_write,
   output logic [2:0]           history_load,      // one bit a vertex pair
@@ -75,8 +75,31 @@ module rtu_lane_ctrl #(
   assign swap = advance & bcast_valid & bcast_swap;
 
   // TRANSFORM
-  assign transforming = |ray_stage[3:1];
-  assign transform_enable[1] = advance & transforming;
+  // The active shell buffer's data selects and clock-gate enables follow
+  // "a pair in transform stage 1". Each part of the buffer reads its own
+  // register copy, so that no single net reaches all 576 selects. A copy is
+  // loaded with the value that |ray_stage[3:1] takes at the same edge, and
+  // keep stops synthesis from merging the copies into one register.
+  logic in_transform;
+
+  assign in_transform = |ray_stage[3:1];
+
+  for (genvar k = 0; k < rtu_pkg::ACTIVE_PARTS; k++) begin : g_transforming
+    (* keep *) logic copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst | advance) begin
+        copy <= ~rst & (bcast_valid | (|ray_stage[2:1]));
+      end
+    end
+
+    assign transforming[k] = copy;
+  end
+
+  a_transforming: assert property (@(posedge clk) disable iff (rst)
+    transforming == {rtu_pkg::ACTIVE_PARTS{in_transform}});
+
+  assign transform_enable[1] = advance & in_transform;
   assign transform_enable[2] = advance & (|ray_stage[4:2]);
   assign transform_enable[3] = advance & (|ray_stage[5:3]);
 

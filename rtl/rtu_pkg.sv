@@ -21,6 +21,7 @@ package rtu_pkg;
   // LANE INTERFACE
   localparam int LOAD_W     = 288;
   localparam int SCAN_LANE  = 4;
+  localparam int ACTIVE_PARTS = 4;  // parts of the lane's active shell buffer
 
   // Cycles from bcast_valid at the lane's pins to hit_valid at its pins,
   // counted in cycles without stall.

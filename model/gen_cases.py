@@ -879,6 +879,67 @@ def sides(case):
     grazing_rays(case, 6)
 
 
+def spoiled(ray, rng):
+    """A copy of the ray with one field that makes it a bad ray."""
+    bad = Ray(ray.origin, ray.direction, ray.tmin, ray.tmax, 0)
+    kind = rng.randrange(5)
+    axis = rng.randrange(3)
+    if kind == 0:
+        bad.origin = bad.origin[:axis] + (f32_bits(rng.choice((INF, -INF))),) + bad.origin[axis + 1:]
+    elif kind == 1:
+        bad.direction = bad.direction[:axis] + (NAN_BITS,) + bad.direction[axis + 1:]
+    elif kind == 2:
+        bad.tmin = NAN_BITS
+    elif kind == 3:
+        bad.tmax = 0x7F800001
+    else:
+        bad.direction = (SUBNORMAL_BITS, SUBNORMAL_BITS | 0x80000000, SUBNORMAL_BITS)
+    return bad
+
+
+def alternating_rays(case):
+    """Leaves whose rays alternate between bad rays and good rays that hit the shell in lane 0, and
+    every fourth leaf with good rays only and a bad first shell. So in lane 0 most rays have a
+    neighbour of the other kind, within a leaf or across a buffer swap.
+
+    The good rays have six hits or more, so their candidates back up the issue unit and stall the
+    block while the rays behind them are in the lanes.
+    """
+    rng = case.rng
+    n = case.num_lanes
+
+    def lane_zero_rays(bundle, count):
+        rays = []
+        for _ in range(400):
+            ray = bundle.ray()
+            setup = setup_ray(ray)
+            hits = sum(lane_test(setup, shell) is not None for shell in bundle.shells)
+            if hits >= 6 and lane_test(setup, bundle.shells[0]) is not None:
+                rays.append(ray)
+                if len(rays) == count:
+                    return rays
+        return None
+
+    for leaf in range(16):
+        for _ in range(20):
+            bundle = Bundle(rng, n, 1.5, size=3.0)
+            rays = lane_zero_rays(bundle, 8)
+            if rays:
+                break
+        else:
+            raise RuntimeError("alternating: no scene with rays through the first shell")
+
+        shells = bundle.shells
+        if leaf % 4 == 3:
+            words = list(shells[0].high[1])
+            words[rng.randrange(3)] = rng.choice((NAN_BITS, f32_bits(INF)))
+            shells[0] = Shell(shells[0].low, shells[0].high[:1] + (tuple(words),) + shells[0].high[2:], 0)
+        else:
+            first_bad = leaf % 4 == 2
+            rays = [spoiled(ray, rng) if (k % 2 == 0) == first_bad else ray for k, ray in enumerate(rays)]
+        case.add_leaf(rays, shells)
+
+
 def rotated_lanes(case):
     """The deep-shell leaves of basic, once for every other lane of each shell.
 
@@ -930,6 +991,7 @@ CASES = (
     ("sides", 20, sides),
     ("lanes", 21, rotated_lanes),
     ("axis", 22, face_axis),
+    ("alternating", 23, alternating_rays),
 )
 
 

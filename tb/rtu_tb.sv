@@ -1245,6 +1245,28 @@ module rtu_tb;
       wait_done();
       check_counters(0);
     end
+
+    // Bad rays and bad shells next to good rays that hit lane 0's shell. A
+    // stall starts in the cycle after a sort record is written, which in an
+    // even stream of rays is a ray's broadcast cycle. Gaps in the shell
+    // stream hold back the first ray of a leaf, so that stalls also start in
+    // the cycle after a broadcast, and the case is sent three times with
+    // other gaps.
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      load_case("alternating");
+      if (case_lanes != lanes) begin
+        fail_now("case alternating was made for another lane count");
+      end
+      power_on();
+      wait_compute_ready();
+      ray_gap_pct = 0;
+      shell_gap_pct = (sweep == 1) ? 30 : 50;
+      shell_gap_max = (sweep == 1) ? 8 : 4;
+      ready_mode = (sweep == 2) ? READY_SHORT : READY_HIGH;
+      start_streams(ray_count, beat_count);
+      wait_done();
+      check_counters(0);
+    end
   endtask
 
   // Each leaf's mask is written after the previous leaf's first shell has

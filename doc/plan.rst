@@ -673,6 +673,13 @@ failing test, and is listed here with that reason.
   register it counted holds through a stall and a read during the stall
   came one short (bench run ``stalls``, frozen reads). The lane's core and
   the outline were sized again with the new netlist (see Physical plan).
+- Commit 50cf834: each quarter of the lane's active shell buffer takes its
+  data select and clock-gate enable from its own register copy of
+  ``|ray_stage[3:1]``. Sign-off of lane-15 missed setup by 69.2 ps at SS on
+  28 endpoints, all from ``u_ctrl.ray_stage[1]`` through a chain of
+  buffers to the buffer's 576 selects (``runs/lane_route_15.rst``). Each
+  copy is loaded with the value that ``|ray_stage[3:1]`` takes at the same
+  edge (assertion ``a_transforming``), so the lane's ports are unchanged.
 
 The top's synthesis runs with ``-nofsm`` since commit 7d99e35 (no RTL
 change). FSM extraction had re-encoded the APB side's ``ctrl_sel`` as seven

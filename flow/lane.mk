@@ -87,7 +87,7 @@ define lane_route_stage
 	@echo "rtu_lane $(1)"
 	@start=$$(date +%s); \
 	$(LANE_ENV) BLOCK_OPEN=$(LANE_SCRIPTS)/open.tcl BLOCK_DIR=$(LANE_DIR) BLOCK_SDC=$(LANE_SDC) \
-	  PLACED_DB=$(LANE_DIR)/3_4_detail_place.odb ROUTED_DB=$(LANE_DIR)/5_2_detail_route.odb ECO_SWAPS=$(LANE_DIR)/5_3_eco.tcl HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+	  PLACED_DB=$(LANE_DIR)/3_4_detail_place.odb ROUTED_DB=$(LANE_DIR)/5_2_eco_route.odb ECO_SWAPS= HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
 	  ROUTE_ADJUSTMENTS='$(LANE_ROUTE_ADJUSTMENTS)' ECO_ROUNDS=$(LANE_ECO_ROUNDS) \
 	  ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LANE_DIR)/logs/$(1).log \
 	  $(ROUTE_SCRIPTS)/$(1).tcl > $(LANE_DIR)/logs/$(1).out 2>&1 || { tail -30 $(LANE_DIR)/logs/$(1).out; exit 1; }; \
@@ -96,7 +96,7 @@ endef
 
 # KEYS
 .PRECIOUS: $(foreach stage,synth floorplan scan_swap pdn global_place scan_stitch repair_timing detail_place \
-  cts global_route detail_route eco final, \
+  cts global_route detail_route eco eco_route final, \
   $(LANE_DIR)/keys/$(stage).key)
 LANE_COMMON := $(LANE_SCRIPTS)/open.tcl $(LANE_SDC)
 $(LANE_DIR)/keys/synth.key: FORCE
@@ -124,7 +124,10 @@ $(LANE_DIR)/keys/detail_route.key: $(LANE_DIR)/keys/global_route.key FORCE
 	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/detail_route.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS))
 $(LANE_DIR)/keys/eco.key: $(LANE_DIR)/keys/detail_route.key FORCE
 	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_ECO_SETTINGS))
-$(LANE_DIR)/keys/final.key: $(LANE_DIR)/keys/eco.key FORCE
+$(LANE_DIR)/keys/eco_route.key: $(LANE_DIR)/keys/eco.key FORCE
+	$(call content_key,$< $(LANE_ROUTE_COMMON) $(LANE_ECO_ROUTE_SCRIPTS),$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) \
+	  $(LANE_ECO_SETTINGS) LANE_DRT_END_ITERATION=$(LANE_DRT_END_ITERATION))
+$(LANE_DIR)/keys/final.key: $(LANE_DIR)/keys/eco_route.key FORCE
 	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS))
 
 # STAGES
@@ -160,7 +163,29 @@ $(LANE_DIR)/5_2_detail_route.odb: $(LANE_DIR)/keys/detail_route.key | $(LANE_DIR
 	$(call lane_route_stage,detail_route)
 $(LANE_DIR)/5_3_eco.tcl: $(LANE_DIR)/keys/eco.key | $(LANE_DIR)/5_2_detail_route.odb
 	$(call lane_route_stage,eco)
-$(LANE_DIR)/6_final.odb: $(LANE_DIR)/keys/final.key | $(LANE_DIR)/5_3_eco.tcl
+# ROUTED ECO
+# The top's routed ECO: stronger masters on the last setup paths and slow
+# nets, and hold cells at inputs whose setup slack takes them, routed again
+# around the wiring that stands (flow/top/eco_route.tcl). Lane-16 missed
+# setup by 1.1 ps and hold by 1.2 ps at sign-off after the swaps alone.
+LANE_DRT_END_ITERATION := 15
+LANE_ECO_ROUTE_SCRIPTS := $(PROJECT_DIR)/flow/top/eco_route.tcl $(PROJECT_DIR)/flow/top/hold_fix.tcl \
+  $(ROUTE_SCRIPTS)/swap.tcl
+lane_eco_route_step = ECO_STEP=$(1) $(LANE_ENV) BLOCK_OPEN=$(LANE_SCRIPTS)/open.tcl BLOCK_DIR=$(LANE_DIR) \
+  ROUTE_ADJUSTMENTS='$(LANE_ROUTE_ADJUSTMENTS)' ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) \
+  DRT_END_ITERATION=$(LANE_DRT_END_ITERATION) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+  -log $(LANE_DIR)/logs/eco_route_$(1).log $(PROJECT_DIR)/flow/top/eco_route.tcl \
+  > $(LANE_DIR)/logs/eco_route_$(1).out 2>&1 || { tail -30 $(LANE_DIR)/logs/eco_route_$(1).out; exit 1; }
+$(LANE_DIR)/5_2_eco_route.odb: $(LANE_DIR)/keys/eco_route.key | $(LANE_DIR)/5_3_eco.tcl
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
+	@echo "rtu_lane eco_route"
+	@start=$$(date +%s); rm -rf $(LANE_DIR)/eco_route; \
+	$(call lane_eco_route_step,plan); \
+	grep -E 'FLW-005[347]|^worst slack' $(LANE_DIR)/logs/eco_route_plan.log; \
+	$(call lane_eco_route_step,apply); \
+	grep -E 'FLW-0055' $(LANE_DIR)/logs/eco_route_apply.log; \
+	echo "rtu_lane eco_route took $$(( $$(date +%s) - start )) s"
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/keys/final.key | $(LANE_DIR)/5_2_eco_route.odb
 	$(call lane_route_stage,final)
 $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef: $(LANE_DIR)/6_final.odb
 

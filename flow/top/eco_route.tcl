@@ -169,11 +169,14 @@ switch $step {
     report_worst_slack -min -digits 1
     set sizes [dict create]
     # SETUP: on each path within the margin, the cell whose output slews
-    # slowest, clock gates and hold cells aside.
+    # slowest among those with a stronger master, clock gates aside.
     set setup_paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $::env(ECO_SETUP_MARGIN) -corner slow]
     set setup_cells {}
     foreach path $setup_paths {
+      # Cells without a stronger master are passed over. Top-23's worst
+      # path slewed slowest at a NOR2x2, and lane-16's plan found no cell to
+      # size on its 5 paths within the margin.
       set worst ""
       set worst_slew -1
       foreach point [get_property $path points] {
@@ -181,9 +184,14 @@ switch $step {
         if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
           continue
         }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]] || [stronger_master $master] eq "NULL"} {
+          continue
+        }
         set slew [get_property $pin slew_max]
         if {$slew > $worst_slew} {
-          set worst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set worst $inst
           set worst_slew $slew
         }
       }
@@ -192,10 +200,7 @@ switch $step {
       }
     }
     foreach inst $setup_cells {
-      set stronger [stronger_master [$inst getMaster]]
-      if {$stronger ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
-        dict set sizes [$inst getName] [$stronger getName]
-      }
+      dict set sizes [$inst getName] [[stronger_master [$inst getMaster]] getName]
     }
     set setup_sized [dict size $sizes]
     utl::info FLW 53 "[llength $setup_paths] endpoints within $::env(ECO_SETUP_MARGIN) ps of setup,\

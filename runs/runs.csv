@@ -165,3 +165,12 @@ top-24,2026-12-24,4259fc4,rtu_top,place,-0.0535,-66.5,,,,,,"lane-15's derated vi
 top-24,2026-12-24,4259fc4,rtu_top,cts,-0.0953,-30.46,-0.1303,,,,,547 s
 top-24,2026-12-24,4259fc4,rtu_top,global_route,,,,0,,,,"3187 s, mostly single-threaded repair_design on the global routes"
 top-24,2026-12-24,9e60353+hold.tcl,rtu_top,hold,,,,0,,,,"4 rounds: 14,461 + 211 + 125 chain cells, 549 given back; stopped after an hour in the report step's incremental route"
+lane-16,2026-12-24,50cf834,rtu_lane,synth,,,,,,12263.7,112375,a register copy of the transform select for each quarter of the active shell buffer; 7928 flops
+lane-16,2026-12-24,50cf834,rtu_lane,detail_place,-0.0214,-2.03,-0.0012,,,,,ideal clocks; repair_timing 688 s (6 threads)
+lane-16,2026-12-24,50cf834,rtu_lane,cts,-0.0018,-0.0118,0.0095,,,,,1482 s
+lane-16,2026-12-24,50cf834,rtu_lane,global_route,-0.0631,-49.09,0.0061,,,,,802 s
+lane-16,2026-12-24,50cf834,rtu_lane,route,-0.0415,-3.06,,,0,,,"DRT 8095 s (6 threads), 0 violations; extracted, before the swaps"
+lane-16,2026-12-24,50cf834,rtu_lane,final,-0.0011,-0.0011,-0.0027,,0,14112,,"after 10 swap rounds (2870 cells to SLVT); sign-off: setup -1.1 ps, hold -1.2 ps, clock slew 61.4 ps on 2 pins; 57.6% of the core"
+top-25,2026-12-24,1dd3f50,rtu_top,place,-0.0473,-0.202,,,,,,"lane-16's derated views; 1055 s (8 threads)"
+top-25,2026-12-24,1dd3f50,rtu_top,cts,-0.1558,-34.15,-0.2603,,,,,"418 s; placement parasitics, before the clock balance"
+top-25,2026-12-24,1dd3f50,rtu_top,global_route,,,,0,,,,"2489 s; hold stage running at the time of the record"

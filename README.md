@@ -16,58 +16,44 @@ The picture is the placed top of run top-24 (`make top-picture`, halved): the la
 
 ## Status
 
-The design is **not signed off**. Commit fcbb864 changed the RTL after its
-freeze, in the lane's face solver and the shell loader's SHELLS event
-(`doc/plan.rst`, RTL freeze, lists the changes after the freeze), so the
-layouts of both levels were built again: lane-15 and top-24, on the flow of
-commit 4259fc4. The earlier layouts (lane-14, top-23) are on the previous
-RTL and outline, and their figures below are named as theirs.
+The design is **not signed off**. The RTL changed after its freeze in
+commits fcbb864 (the face solver's per-root axis, SHELLS at the port) and
+50cf834 (a register copy of the lane's transform-stage select for each
+quarter of the active shell buffer); `doc/plan.rst`, RTL freeze, lists
+both with their reasons. The lane was built again on that RTL (lane-16),
+and the top has not been routed on it.
 
-What changed, and why:
+Lane-16 (commit 50cf834 on the flow of commit 4259fc4, `make lane
+THREADS=6`, `runs/lane_route_16.rst`) met the setup miss of lane-15: no
+path from the ray valid pipeline is left among the worst. Its full `signoff
+run` (with `--record`) reads FAIL by small margins:
 
-- The face solver chooses the axis of `v = (-x0) / dx` at each root, the
-  one on which `|dx|` is larger, instead of once per face at u = 0, which
-  for some caps put the root on the apex and dropped most of the hit
-  (`doc/plan.rst`, Faces). The lane latency is 39 cycles, and the
-  first-candidate latency 59.
-- SHELLS counts the shell port's beat 1 transfers, so a read during a stall
-  is exact (`doc/interface.rst`, APB registers).
-- The lane's core is sized from its netlist with 10% growth (145.584 x
-  168.210 um), so the routed lane is at 57.3% against 58%; the outline
-  follows at 939.276 x 722.520 um.
-- The lane's timing views carry the lane side's 5% OCV in their setup and
-  hold arcs (see Hand-off below).
-- The handshake synchronizers' four flops are on their domain's scan chain;
-  the six reset synchronizer flops alone are off the chains.
-- Flat timing gives verdicts and fails on skew over 100 ps and on stall,
-  broadcast, load-bus or whole-design slack that is not positive.
+- setup -1.1 ps at SS on one endpoint (`origin[87]` into the transform),
+- hold -1.2 ps at SS and -1.1 ps at FF on input-port paths
+  (`load_data[158]`, `bcast_origin[59]`),
+- clock pin slew 61.4 ps at TT against 60 ps on 2 of 7,928 pins,
+- size 108,180 cells against 81,000 (open, as before).
 
-Lane-15 (`make lane THREADS=8`, `runs/lane_route_15.rst`): placement
--17.0 ps with ideal clocks, the tree -1.3 ps, global routing -96.6 ps,
-detailed routing 0 violations (5,848 s), and after the threshold-swap ECO
--69.2 ps. Its full `signoff run` (with `--record`) reads FAIL: setup misses
-by 69.2 ps at SS on 28 of 15,899 endpoints (-0.886 ns in all), all from the
-ray valid pipeline's `u_ctrl.ray_stage[1]` through its enable tree across
-the lane to clock gates and the shell buffer's `active` registers, and the
-size is 108,040 cells against 81,000. Both now stand in `signoff/pending`.
-Lane-15's hold is +3.3 ps at FF, its IR drop 0.216%, its power 30.92 mW at
-TT on the workload, and its clock skew 68.1 ps (latency 329 ps); 24 checks
-pass, among them LVS, DRC (on the check's draw of 51 of 255
-windows), routing, gatesim, equiv and rtl. The routed lane is at 57.3% of
-its core and passes the utilization target, and its scan flush passes on 4
-chains of 1,981 flops.
+Its other 23 checks pass, among them LVS, DRC (0 violations on the check's
+draw), routing, gatesim, equiv, rtl, mutants and IR (0.209%). Power is
+31.18 mW at TT on the workload, clock skew 78.0 ps, latency 341 ps. The
+routed lane is at 57.6% of its core, and its scan flush passes on 4
+chains of 1,982 flops.
 
-Top-24 (`make top THREADS=8` on lane-15's views, `runs/top_route_24.rst`)
-has run through its global-route stage and was in its hold stage when
-this record was written (first round: 14,461 chain cells planned at 9,672
-inputs). It has no routed database, so the top is not signed off on this
-RTL. Its figures so far: placement -53.5 ps with
-ideal clocks (TNS -66.5 ns; aim -53 ps), the tree -95.3 ps setup and
--130.3 ps hold with placement parasitics, and the global-route stage
-(3,187 s, single-threaded slew repair for most of it) with no overflow.
-The outline check passes on its placement (`make check-outline`
-with `TOP_CHECK_DB` set to `3_place.odb`), and the scan swap leaves exactly
-the six reset synchronizer flops plain (7,689 scan flops).
+The lane now runs the top's routed ECO as a stage after the threshold
+swaps (commit abd0688): stronger masters on the last setup paths, and hold
+cells where setup slack takes them. On lane-16's database (lane-17) it
+sized 10 cells and put 709 hold cells on the paths within 10 ps of hold.
+Lane-17 has not been signed off, and the ECO does not touch the two clock
+pins over the slew limit.
+
+Top-24 (lane-15's views, `runs/top_route_24.rst`) was stopped in its hold
+stage, which is now padded (chain cells keep a free site on either side)
+after its route first overflowed beside the shell port and then took over
+an hour to converge. Top-25 was started on lane-16's views and was in its
+hold stage when this record was written (placement -47.3 ps, the tree
+-155.8 ps setup and -260.3 ps hold on placement's parasitics, the
+global-route stage 2,489 s, `runs/top_route_25.rst`).
 
 The top's last routed and signed-off layout is top-23 (commit 3c9e9dd, on
 lane-14's views and the previous RTL and outline, `runs/top_route_23.rst`).
@@ -76,10 +62,10 @@ endpoints from the input `ray_valid`), clocks (port skew 55.8 ps at TT
 against 53.3 ps, clock-pin slew 175.4 ps on 48 pins), IR (VDD 5.03% and
 VSS 4.95% at the lanes' supply nodes against 2.5%) and levels (the lane's
 own run open); power was 341.89 mW. Its lane views carried no OCV. Flat
-timing of top-23 fails the verdicts that `scripts/flat_timing.tcl` now
-gives: skew 205.6 ps at SS and 149.8 ps at FF, broadcast setup -66.2 ps,
-load bus -26.3 ps and hold -66.5 ps at SS into `u_sort.record_exit`.
-These figures stand in `signoff/pending` until top-24 is measured.
+timing of top-23 fails the verdicts that `scripts/flat_timing.tcl` gives:
+skew 205.6 ps at SS and 149.8 ps at FF, broadcast setup -66.2 ps, load bus
+-26.3 ps and hold -66.5 ps at SS into `u_sort.record_exit`. These figures
+stand in `signoff/pending` until a top on this RTL is measured.
 
 Figures name their run in `runs/runs.csv`.
 
@@ -87,41 +73,42 @@ Figures name their run in `runs/runs.csv`.
 |---|---|---|---|
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
-| first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-15's sign-off and CI at commit 90ab518) |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,040; top own 32,403 (4,599.5 um2, before buffers and ties are set aside) | synthesis of lane-15 and of the top at commit 4259fc4; lane size open |
-| lane setup slack at placement | within 5% of the period (-53 ps) | -17.0 ps | lane-15, ideal clocks, SS |
-| top setup slack at placement | within 5% of the period (-53 ps) | -53.5 ps | top-24, ideal clocks, SS |
-| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | -69.2 ps (28 endpoints; lane-14: +5.0 ps) | sign-off of lane-15 |
-| lane hold slack, routed | met at SS and FF | +3.3 ps at FF (lane-14: +0.085 ps) | sign-off of lane-15 |
-| top slack, routed | met at SS and FF | not measured on this RTL (top-24 is not routed); top-23: setup -4.7 ps at SS on 3 endpoints from the input `ray_valid`, hold met, on views without OCV | sign-off of top-23 |
-| lane utilization | 58% | 57.3% of the core after routing (14,021.3 of 24,488.7 um2; lane-14: 60.0%) | lane-15, `scripts/check_targets.tcl` |
+| first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-16's sign-off) |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,180 (112,375 with buffers and ties); top own 32,403 (4,599.5 um2, before buffers and ties are set aside) | sign-off of lane-16; synthesis of the top at commit 4259fc4; lane size open |
+| lane setup slack at placement | within 5% of the period (-53 ps) | -21.4 ps | lane-16, ideal clocks, SS |
+| top setup slack at placement | within 5% of the period (-53 ps) | -47.3 ps | top-25, ideal clocks, SS |
+| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | -1.1 ps (1 endpoint; lane-15: -69.2 ps on 28) | sign-off of lane-16 |
+| lane hold slack, routed | met at SS and FF | -1.2 ps at SS, -1.1 ps at FF (lane-15: +3.3 ps) | sign-off of lane-16 |
+| top slack, routed | met at SS and FF | not measured on this RTL (no top routed on it); top-23: setup -4.7 ps at SS on 3 endpoints from the input `ray_valid`, hold met, on views without OCV | sign-off of top-23 |
+| lane utilization | 58% | 57.6% of the core after routing (14,111.7 of 24,488.7 um2) | lane-16, `scripts/check_targets.tcl` |
 | outline | 1.3:1 L, north-east quarter free | 939.276 x 722.520 um, 1.3000, check passes on the placement | top-24 floorplan |
 | channels | at most 12 um | 8.424 um between lanes' columns, 9.180 um between rows | top-24 floorplan |
-| SLVT share | at most 35% of cells | lane 14.9% (18,054 of 121,318); top not measured on top-24 (top-23: 10.2% of its own cells) | lane-15 and top-23, `scripts/check_targets.tcl` |
-| clock skew | at most 100 ps across the hierarchy | 205.6 ps at SS and 149.8 ps at FF (top-23, previous RTL and outline; fails); not measured on top-24 | flat timing of top-23 and lane-14 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.216%; top VDD 5.03% and VSS 4.95% (top-23, fails) | sign-off of lane-15; sign-off of top-23 |
-| lane power | (none) | 30.92 mW at TT on the workload (lane-14: 27.07 mW) | sign-off of lane-15 |
+| SLVT share | at most 35% of cells | lane 15.5% (18,994 of 122,280); top not measured on this RTL (top-23: 10.2% of its own cells) | lane-16 and top-23, `scripts/check_targets.tcl` |
+| clock skew | at most 100 ps across the hierarchy | 205.6 ps at SS and 149.8 ps at FF (top-23, previous RTL and outline; fails); lane alone 78.0 ps (lane-16) | flat timing of top-23 and lane-14; sign-off of lane-16 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.209%; top VDD 5.03% and VSS 4.95% (top-23, fails) | sign-off of lane-16; sign-off of top-23 |
+| lane power | (none) | 31.18 mW at TT on the workload (lane-15: 30.92 mW) | sign-off of lane-16 |
 | top power | (none) | 341.89 mW at TT on the workload (top-23) | sign-off of top-23 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,981 flops, all 7,924 flops, flush passes (lane-15); top: the scan swap leaves only the six reset synchronizer flops plain (top-24); the top's flush was last run on top-23, when ten flops were off the chains | `scripts/scan_flush.py` |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,982 flops, all 7,928 flops, flush passes (lane-16); top: the scan swap leaves only the six reset synchronizer flops plain (top-24); the top's flush was last run on top-23, when ten flops were off the chains | `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top on this RTL: top-24 has not been routed, so neither the top's
-  sign-off, its own checks on the final database, flat timing nor the
-  top-level figures above (setup, clocks, IR, power, DRC, LVS) are measured
-  on it. The derated lane views take the lane side's OCV into the top's
-  timing for the first time, so the paths into the lanes will read 20 to
-  40 ps worse than on top-23.
-- Lane setup: -69.2 ps at SS on 28 endpoints (lane-15), all from
-  `u_ctrl.ray_stage[1]`, whose clock comes through a clock gate and whose
-  enable crosses the grown tile (`runs/lane_route_15.rst`). Clocking it
-  from the ungated tree or copying it per part of the shell buffer are the
-  likely mends; neither is tried, and either needs a new lane layout.
-- Lane size: 108,040 cells against 81,000 (1.5 times 54,000); the F19
+- The top on this RTL: no top has been routed on it, so neither the
+  top's sign-off, its own checks on the final database, flat timing nor
+  the top-level figures above (setup, clocks, IR, power, DRC, LVS) are
+  measured on it. The derated lane views take the lane side's OCV into
+  the top's timing; top-25's tree read hold -260.3 ps on placement's
+  parasitics before the clock balance and the hold stage.
+- The lane's last misses (lane-16): setup -1.1 ps, hold -1.2 ps, two clock
+  pins at 61.4 ps. The routed ECO stage has run (lane-17) and has not been
+  signed off. It leaves the clock nets as they are, so the clock slew
+  needs a mend of its own, and any change to the lane's views reruns the
+  top from placement.
+- Lane size: 108,180 cells against 81,000 (1.5 times 54,000); the F19
   datapath needs them (`doc/plan.rst`, Size and lane count).
-- The lane's hold at sign-off is +3.3 ps at FF, which leaves little margin
-  for the 4 to 6 ps by which flat timing can read hold inside a block worse.
+- The top's hold stage and its global-route stage spend most of their
+  time in single-threaded repair on the global routes with incremental
+  rerouting (3,187 s for top-24's global-route stage).
 - The top's IR drop, clocks and setup, as read on top-23 (above).
 - Flat timing of top-23 fails its verdicts (above); `make flat-timing` was
   not run on this RTL.
@@ -132,10 +119,13 @@ What is open:
 - Mutants that survive the draw: top 16 (a ray-intake condition) and 23
   (the first stage of the APB side's copy of the compute reset); lane 8,
   90 and 91, which the testbench's author judged equivalent or not
-  observable, and 5 (`u_ctrl.ray_stage[38]` stuck at 1) and 107
-  (`context_good`'s term inverted), which are new with the extra solver
-  stage and have not been analysed. The specification now gives the
-  release of STATUS bit 0, but the bench does not test it, so 23 stays.
+  observable, and 5 (`u_ctrl.ray_stage[38]` stuck at 1). Mutant 5 raises
+  the lane's `hit_valid` outside the cycle in which a result is due, which
+  the lane's own bench (`tests/lane`) catches with stalls, but the sort
+  reads the lanes only in that cycle, so no port of the top can show it.
+  The bench's new case `alternating` catches the former survivor 107
+  (`context_good`'s term inverted). The specification gives the release of
+  STATUS bit 0, but the bench does not test it, so 23 stays.
 - Yosys-abc's map crashes on the top's netlist after `dch`; the top maps
   with `&dch` (`flow/synth/top_area.abc`). The crash is avoided, not
   understood.
@@ -153,7 +143,9 @@ What is open:
   the divider and square root share their recurrence step,
   `flow/lane/views.tcl` and `flow/top/views.tcl` share their constraint
   filter, and `flow/top/eco_route.tcl` repeats the slew report reading of
-  `flow/top/eco.tcl` and the path reading of `flow/top/hold_fix.tcl`.
+  `flow/top/eco.tcl` and the path reading of `flow/top/hold_fix.tcl`, and
+  the lane's rule for the routed ECO in `flow/lane.mk` repeats the top's in
+  `flow/top.mk`.
 - `make signoff` and `make own-checks` have not run end to end.
 - With 12 lanes four of the outline's 16 lane slots are empty.
 - At the top, legalization and the clock tree go through two wrappers in
@@ -161,6 +153,8 @@ What is open:
   sign-off's grid check stands in for it.
 - CI takes about 20 minutes (20.3 at commit 90ab518), mostly the mutant
   draw.
+- The top's routed ECO stage (`flow/top/eco_route.tcl`) also serves the
+  lane, and lives with the top's scripts.
 
 ## Hand-off
 
@@ -173,7 +167,7 @@ output), not its setup and hold arcs. So `flow/lane/derate_view.py` writes
 the lane's 5% OCV into those arcs from the view as written
 (`rtu_lane_CORNER.written.lib`): each setup value V becomes
 1.05 V + 0.10 L and each hold value H becomes 0.95 H + 0.10 L + 0.05 h,
-with L the view's largest clock insertion (372.0 ps at SS on lane-15) and
+with L the view's largest clock insertion (382.4 ps at SS on lane-16) and
 h the libraries' largest hold time. This bounds the derated check from
 above, and `make check-views-derate` shows it on a stand-in block against
 its netlist. A user of the views must therefore not derate their check arcs

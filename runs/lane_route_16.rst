@@ -96,3 +96,23 @@ The four copies pass the equivalence and RTL comparison as registers of
 their own. Mutant 107 of lane-15's draw (``context_good``'s term
 inverted) is caught by the bench's new case ``alternating`` in run
 ``stalls``.
+
+Routed ECO (lane-17)
+--------------------
+
+The lane now runs the top's routed ECO after its threshold swaps (commit
+abd0688). Its first plan on lane-16's database found the 5 endpoints
+within 5 ps of setup but no cell to size, since the slowest-slewing cell
+of each path had no stronger master; the plan now takes the slowest cell
+among those that have one::
+
+    [INFO FLW-0053] 5 endpoints within 5 ps of setup, 2 cells to size up
+    [INFO FLW-0057] 8 drivers of nets within 10% of the slew limit, 8 more cells to size up
+    [INFO FLW-0054] routed ECO plan: 10 cells sized up, 709 hold paths within 10 ps,
+      709 hold cells at 709 inputs, 0 paths without room
+
+The apply step's detailed routing on 8 threads took 33 minutes for its
+first pass (1,274 violations after it) and was at 840 violations in its
+second pass when this record was written. Lane-17 has no final database,
+views or sign-off yet. The two clock pins over the slew limit are on
+clock nets, which the ECO does not size.

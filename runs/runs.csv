@@ -174,3 +174,4 @@ lane-16,2026-12-24,50cf834,rtu_lane,final,-0.0011,-0.0011,-0.0027,,0,14112,,"aft
 top-25,2026-12-24,1dd3f50,rtu_top,place,-0.0473,-0.202,,,,,,"lane-16's derated views; 1055 s (8 threads)"
 top-25,2026-12-24,1dd3f50,rtu_top,cts,-0.1558,-34.15,-0.2603,,,,,"418 s; placement parasitics, before the clock balance"
 top-25,2026-12-24,1dd3f50,rtu_top,global_route,,,,0,,,,"2489 s; hold stage running at the time of the record"
+lane-17,2026-12-24,abd0688,rtu_lane,eco_route,,,,,,,,"routed ECO on lane-16: 10 size-ups and 709 hold cells planned; detailed routing still running at the time of the record (1274 violations after the first pass, 33 min on 8 threads)"

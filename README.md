@@ -43,9 +43,10 @@ chains of 1,982 flops.
 The lane now runs the top's routed ECO as a stage after the threshold
 swaps (commit abd0688): stronger masters on the last setup paths, and hold
 cells where setup slack takes them. On lane-16's database (lane-17) it
-sized 10 cells and put 709 hold cells on the paths within 10 ps of hold.
-Lane-17 has not been signed off, and the ECO does not touch the two clock
-pins over the slew limit.
+planned 10 size-ups and 709 hold cells on the paths within 10 ps of hold,
+and its detailed routing was still running when this record was written.
+Lane-17 has no final database yet, and the ECO does not touch the two
+clock pins over the slew limit.
 
 Top-24 (lane-15's views, `runs/top_route_24.rst`) was stopped in its hold
 stage, which is now padded (chain cells keep a free site on either side)
@@ -100,8 +101,8 @@ What is open:
   the top's timing; top-25's tree read hold -260.3 ps on placement's
   parasitics before the clock balance and the hold stage.
 - The lane's last misses (lane-16): setup -1.1 ps, hold -1.2 ps, two clock
-  pins at 61.4 ps. The routed ECO stage has run (lane-17) and has not been
-  signed off. It leaves the clock nets as they are, so the clock slew
+  pins at 61.4 ps. The routed ECO stage was still routing lane-17 when
+  this record was written. It leaves the clock nets as they are, so the clock slew
   needs a mend of its own, and any change to the lane's views reruns the
   top from placement.
 - Lane size: 108,180 cells against 81,000 (1.5 times 54,000); the F19

@@ -258,8 +258,10 @@ addresses of 32-bit registers, and bits 1:0 of ``apb_paddr`` are ignored.
 ``ID`` and ``STATUS`` live in the ``pclk`` domain. Accesses to them and the
 errors below complete without a wait state. The others live in the ``clk``
 domain, and an access to them waits (``apb_pready`` low) for the handshake,
-three or four wait states at the rated clocks. ``pclk`` may stop between
-accesses or stay off from power-up, and the compute domain does not need it.
+three or four wait states at the rated clocks. An access whose setup cycle is
+the first pclk cycle after presetn rises takes one wait state more. ``pclk``
+may stop between accesses or stay off from power-up, and the compute domain
+does not need it.
 Counters are 32 bits and wrap. The ``clk``-domain registers reset with
 ``rst_n`` only.
 

@@ -27,6 +27,24 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# ROUTED ECO APPLY
+# $(call eco_route_apply,DIR,COMMAND) runs the routed ECO's apply step
+# (flow/top/eco_route.tcl) up to three times. The detailed router can stop
+# with DRT-1231, a pin without an access point, on a net that the ECO did
+# not touch: the pins that it names are added to DIR/eco_route/access_pins,
+# whose cells' neighbourhoods the next attempt routes again too.
+define eco_route_apply
+for attempt in 1 2 3; do \
+	  if $(2) > $(1)/logs/eco_route_apply.out 2>&1; then break; fi; \
+	  cp $(1)/logs/eco_route_apply.out $(1)/logs/eco_route_apply_$$attempt.out; \
+	  if [ $$attempt = 3 ] || ! grep -q 'DRT-1231' $(1)/logs/eco_route_apply.out; then \
+	    tail -30 $(1)/logs/eco_route_apply.out; exit 1; fi; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(1)/logs/eco_route_apply.out \
+	    >> $(1)/eco_route/access_pins; \
+	  echo "eco_route apply attempt $$attempt stopped on DRT-1231: $$(sort -u $(1)/eco_route/access_pins | tr '\n' ' ')"; \
+	done
+endef
+
 # LIBRARIES
 # The cells of both flavours, LVT first.
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

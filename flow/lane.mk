@@ -130,7 +130,7 @@ $(LANE_DIR)/keys/eco.key: $(LANE_DIR)/keys/detail_route.key FORCE
 	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_ECO_SETTINGS))
 $(LANE_DIR)/keys/eco_route.key: $(LANE_DIR)/keys/eco.key FORCE
 	$(call content_key,$< $(LANE_ROUTE_COMMON) $(LANE_ECO_ROUTE_SCRIPTS),$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) \
-	  $(LANE_ECO_SETTINGS) LANE_DRT_END_ITERATION=$(LANE_DRT_END_ITERATION))
+	  $(LANE_ECO_SETTINGS) LANE_DRT_END_ITERATION=$(LANE_DRT_END_ITERATION) LANE_ECO_REROUTE=$(LANE_ECO_REROUTE))
 $(LANE_DIR)/keys/final.key: $(LANE_DIR)/keys/eco_route.key FORCE
 	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS))
 
@@ -173,12 +173,17 @@ $(LANE_DIR)/5_3_eco.tcl: $(LANE_DIR)/keys/eco.key | $(LANE_DIR)/5_2_detail_route
 # around the wiring that stands (flow/top/eco_route.tcl). Lane-16 missed
 # setup by 1.1 ps and hold by 1.2 ps at sign-off after the swaps alone.
 LANE_DRT_END_ITERATION := 15
+# The lane's ECO routes the whole block again (ECO_REROUTE in
+# flow/top/eco_route.tcl).
+LANE_ECO_REROUTE := all
 LANE_ECO_ROUTE_SCRIPTS := $(PROJECT_DIR)/flow/top/eco_route.tcl $(PROJECT_DIR)/flow/top/hold_fix.tcl \
   $(ROUTE_SCRIPTS)/swap.tcl
-lane_eco_route_step = ECO_STEP=$(1) $(LANE_ENV) BLOCK_OPEN=$(LANE_SCRIPTS)/open.tcl BLOCK_DIR=$(LANE_DIR) \
+lane_eco_route_command = ECO_STEP=$(1) $(LANE_ENV) BLOCK_OPEN=$(LANE_SCRIPTS)/open.tcl BLOCK_DIR=$(LANE_DIR) \
   ROUTE_ADJUSTMENTS='$(LANE_ROUTE_ADJUSTMENTS)' ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) \
-  ECO_CHAIN_MARGIN=$(LANE_ECO_CHAIN_MARGIN) DRT_END_ITERATION=$(LANE_DRT_END_ITERATION) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-  -log $(LANE_DIR)/logs/eco_route_$(1).log $(PROJECT_DIR)/flow/top/eco_route.tcl \
+  ECO_CHAIN_MARGIN=$(LANE_ECO_CHAIN_MARGIN) DRT_END_ITERATION=$(LANE_DRT_END_ITERATION) ECO_REROUTE=$(LANE_ECO_REROUTE) \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) \
+  -log $(LANE_DIR)/logs/eco_route_$(1).log $(PROJECT_DIR)/flow/top/eco_route.tcl
+lane_eco_route_step = $(call lane_eco_route_command,$(1)) \
   > $(LANE_DIR)/logs/eco_route_$(1).out 2>&1 || { tail -30 $(LANE_DIR)/logs/eco_route_$(1).out; exit 1; }
 $(LANE_DIR)/5_2_eco_route.odb: $(LANE_DIR)/keys/eco_route.key | $(LANE_DIR)/5_3_eco.tcl
 	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
@@ -186,7 +191,7 @@ $(LANE_DIR)/5_2_eco_route.odb: $(LANE_DIR)/keys/eco_route.key | $(LANE_DIR)/5_3_
 	@start=$$(date +%s); rm -rf $(LANE_DIR)/eco_route; \
 	$(call lane_eco_route_step,plan); \
 	grep -E 'FLW-005[3478]|^worst slack' $(LANE_DIR)/logs/eco_route_plan.log; \
-	$(call lane_eco_route_step,apply); \
+	$(call eco_route_apply,$(LANE_DIR),$(call lane_eco_route_command,apply)); \
 	grep -E 'FLW-0055' $(LANE_DIR)/logs/eco_route_apply.log; \
 	echo "rtu_lane eco_route took $$(( $$(date +%s) - start )) s"
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/keys/final.key | $(LANE_DIR)/5_2_eco_route.odb

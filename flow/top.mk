@@ -50,6 +50,9 @@ TOP_MIN_ROUTING_LAYER := M2
 TOP_MAX_ROUTING_LAYER := M7
 TOP_MIN_CLOCK_LAYER := M4
 TOP_DRT_END_ITERATION := 15
+# The top's routed ECO routes again only the nets that it touches and their
+# neighbours' (ECO_REROUTE in flow/top/eco_route.tcl).
+TOP_ECO_REROUTE := nets
 
 TOP_SETTINGS := $(foreach name,PLACE_DENSITY GATE_SINKS HOLD_MARGIN ROUTE_ADJUSTMENTS MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLOCK_LAYER,TOP_$(name)='$(TOP_$(name))')
@@ -62,7 +65,7 @@ TOP_ENV := env PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=
   BLOCK_OPEN=$(TOP_SCRIPTS)/open.tcl BLOCK_DIR=$(TOP_DIR) BLOCK_SDC=$(TOP_SDC) ROUTED_DB=$(TOP_DIR)/5_2_eco_route.odb ECO_SWAPS= \
   PLACED_DB=$(TOP_DIR)/3_place.odb HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS='$(TOP_ROUTE_ADJUSTMENTS)' ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_CHAIN_MARGIN=$(TOP_ECO_CHAIN_MARGIN)
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_CHAIN_MARGIN=$(TOP_ECO_CHAIN_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE)
 
 # $(call top_stage,NAME,SCRIPT) runs one stage in a fresh OpenROAD session.
 define top_stage
@@ -99,7 +102,7 @@ $(TOP_DIR)/keys/detail_route.key: $(TOP_DIR)/keys/hold.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/detail_route.tcl,$(TOP_SETTINGS) TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION))
 $(TOP_DIR)/keys/eco_route.key: $(TOP_DIR)/keys/eco.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/hold_fix.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(TOP_SETTINGS) \
-	  $(TOP_ECO_SETTINGS) TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION))
+	  $(TOP_ECO_SETTINGS) TOP_DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) TOP_ECO_REROUTE=$(TOP_ECO_REROUTE))
 $(TOP_DIR)/keys/eco.key: $(TOP_DIR)/keys/detail_route.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
 $(TOP_DIR)/keys/final.key: $(TOP_DIR)/keys/eco_route.key FORCE
@@ -150,8 +153,9 @@ $(TOP_DIR)/5_3_eco.tcl: $(TOP_DIR)/keys/eco.key | $(TOP_DIR)/5_2_detail_route.od
 	$(call top_stage,eco,$(TOP_SCRIPTS)/eco.tcl)
 # The routed ECO plans in a session that times and edits in one that does
 # not (flow/top/eco_route.tcl).
-top_eco_route_step = ECO_STEP=$(1) $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-  -log $(TOP_DIR)/logs/eco_route_$(1).log $(TOP_SCRIPTS)/eco_route.tcl \
+top_eco_route_command = ECO_STEP=$(1) $(TOP_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+  -log $(TOP_DIR)/logs/eco_route_$(1).log $(TOP_SCRIPTS)/eco_route.tcl
+top_eco_route_step = $(call top_eco_route_command,$(1)) \
   > $(TOP_DIR)/logs/eco_route_$(1).out 2>&1 || { tail -30 $(TOP_DIR)/logs/eco_route_$(1).out; exit 1; }
 $(TOP_DIR)/5_2_eco_route.odb: $(TOP_DIR)/keys/eco_route.key | $(TOP_DIR)/5_3_eco.tcl
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
@@ -159,7 +163,7 @@ $(TOP_DIR)/5_2_eco_route.odb: $(TOP_DIR)/keys/eco_route.key | $(TOP_DIR)/5_3_eco
 	@start=$$(date +%s); rm -rf $(TOP_DIR)/eco_route; \
 	$(call top_eco_route_step,plan); \
 	grep -E 'FLW-005[3478]|^worst slack' $(TOP_DIR)/logs/eco_route_plan.log; \
-	$(call top_eco_route_step,apply); \
+	$(call eco_route_apply,$(TOP_DIR),$(call top_eco_route_command,apply)); \
 	grep -E 'FLW-0055' $(TOP_DIR)/logs/eco_route_apply.log; \
 	echo "rtu_top eco_route took $$(( $$(date +%s) - start )) s"
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/keys/final.key | $(TOP_DIR)/5_2_eco_route.odb

@@ -454,16 +454,33 @@ switch $step {
     }
     global_connect
     # The nets of the cells within 1 um of a new or resized cell, in its row
-    # and the rows it touches, are routed again too: on lane-18 the router
-    # stopped in its first pass (DRT-1231) on a neighbour's input that had
-    # lost its access point.
+    # and the rows it touches, are routed again too, and so are those of the
+    # cells within 1 um of each pin that the router found without an access
+    # point (DRT-1231) in an earlier attempt, which the recipe lists in
+    # access_pins: the router can stop on such a pin of a net that the ECO
+    # did not touch.
     set reach [ord::microns_to_dbu 1.0]
     set boxes {}
-    dict for {name inst} $moved {
+    set centres $moved
+    if {[file exists $dir/access_pins]} {
+      set pins [open $dir/access_pins]
+      set listed [split [string trim [read $pins]] "\n"]
+      close $pins
+      foreach pin $listed {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          utl::error FLW 60 "access pin $pin: no instance $name"
+        }
+        dict set centres $name $inst
+      }
+      utl::info FLW 61 "routed ECO: [llength $listed] pins without an access point in an earlier attempt"
+    }
+    dict for {name inst} $centres {
       set box [$inst getBBox]
       lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
     }
-    set neighbours $moved
+    set neighbours $centres
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
       foreach near $boxes {
@@ -481,6 +498,24 @@ switch $step {
           dict set touched [$net getName] $net
         }
       }
+    }
+    # ECO_REROUTE all removes every signal and clock wire and keeps the
+    # routing guides, so that the detailed router routes the whole block
+    # again, as the detail_route stage does. On the lane the router stopped
+    # with DRT-1231 in its third pass, an hour in, in each of three routed
+    # ECOs that kept the standing wires (lane-17 once, lane-18 twice), while
+    # its whole route takes about 105 minutes.
+    if {$::env(ECO_REROUTE) eq "all"} {
+      if {[file exists $dir/access_pins]} {
+        utl::error FLW 63 "routed ECO: the router stopped on a pin without an access point with every wire removed"
+      }
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    } elseif {$::env(ECO_REROUTE) ne "nets"} {
+      utl::error FLW 62 "ECO_REROUTE is $::env(ECO_REROUTE), expected nets or all"
     }
     dict for {name net} $touched {
       set wire [$net getWire]

@@ -84,7 +84,8 @@ a reading by reviewers outside the design work.
      - The tile is sized from its routed area, and a routed trial lane
        replaces the estimate before RTL freeze.
      - CI floorplan check on the placed lane, and the routed lane at most
-       58% full (``scripts/check_targets.tcl``)
+       58% full (``scripts/check_targets.tcl``), which passes on lane-18 at
+       56.2%
    * - R9
      - A top share of 0.45 ns and a lane share of 0.55 ns leave 35 ps of the
        cycle, less than the 5% derate.
@@ -164,5 +165,6 @@ a reading by reviewers outside the design work.
        the hub in column 1 of rows 0 and 1, under the north arm.
      - outline check (``make check-outline``, which fails on a die larger
        than the frozen outline), lane utilization at most 58%
-       (``scripts/check_targets.tcl``), top placement and flat timing of the
-       hub-to-lane paths
+       (``scripts/check_targets.tcl``, 56.2% on lane-18, passes), top
+       placement and flat timing of the hub-to-lane paths (no top routed on
+       this outline yet)

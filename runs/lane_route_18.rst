@@ -103,10 +103,57 @@ violations left, on the same pin. That input is 1.4 um from the resized
 cell of the clock-tree stage (``hold5172``), which feeds
 ``u_buffer.shadow_high[265]`` as well.
 
-Not run
--------
+Whole route
+-----------
 
-Lane-18 has no routed ECO database, so no final database, views, GDS,
-sign-off, utilization or scan flush. ``make lane`` stops at the routed
-ECO on this database. Lane-16 remains the lane last signed off
-(``runs/lane_route_16.rst``), on the grown outline's tile.
+Each of the three routed ECOs that kept the standing wires stopped the
+same way, an hour in (lane-17 once, lane-18 twice). The lane's routed ECO
+now removes every signal and clock wire after the edits and keeps the
+guides (``ECO_REROUTE all``, commit 534bbe3), so that the detailed router
+routes the whole lane again. The plan was the same as above (15 size-ups,
+the two launch-clock moves, 5 hold cells)::
+
+    [INFO FLW-0055] routed ECO: 15 cells sized, 5 hold cells added, 123050 nets to route again
+
+``make lane THREADS=12`` ran the stage in 5,557 s: pin access 6 min and
+detailed routing 1 h 19 min, peak 32.6 GB. Violations after each pass:
+21,255, 2,427, 1,803, 105, 18, 9, 1, 1, 0. The final stage (233 s) read
++1.1 ps of setup and +2.3 ps of hold, 14,184 um2 of cells (56% of the
+core). Views, abstract and GDS followed.
+
+Sign-off
+--------
+
+``signoff run signoff/rtu_lane.toml -j 7 --record`` on the database of
+commit 534bbe3 (66 minutes, beside the top's placement on 8 threads)::
+
+    SIGNOFF FAIL rtu_lane (not signed off): 23 passed; failed: slack; open: size, clocks
+
+Setup +1.1 ps and hold +2.4 ps in every corner and mode. Slack failed only
+because ``signoff/pending`` still held rows for the setup and hold misses
+of lane-16, which nothing failed under; those rows are removed. Other
+figures: IR drop 0.234% (VSS) and 0.201% (VDD) against 0.5%, power
+31.36 mW at TT, clock skew 111 ps at SS (arrivals from 268.7 ps at
+``u_face.h[11][5]``, the next 291.7 ps, to 379.7 ps at ``u_face.dz1[11]``),
+port skew 29.9 ps, 31,906 timed
+endpoints, wire 434,041 um, DRC, LVS, routing, gatesim, equiv, rtl and
+mutants passed (survivors 5, 8, 90 and 91 as before).
+
+Open: size (108,180 cells against 81,000, as lane-16) and the clock pin
+slew, 89.1 ps at TT against 60 ps on one pin of 7,928,
+``u_ctrl.context_tmin[2][12]``. The tree builder hung that register on the
+leaf net ``clknet_4_11__leaf__107479_``, whose driver stands at (64, 86) um
+and whose 8 other sinks at x 34 to 56 um, y 63 to 75 um, while the
+register stands at (124, 128) um: 28.5 fF of wire for 3.4 fF of pins. The
+routed ECO sized that driver up to a ``BUFx24``, which does not shorten
+the wire. The other sinks of the net read 41 to 54 ps. The remedy is to
+move such a sink to the nearest leaf net of the same clock gate, as the
+launch-clock move does; it was not run.
+
+``make check-targets-lane``: utilization 56.2% (14,184.4 of 25,227.8 um2,
+at most 58%), SLVT 15.5% (19,145 of 123,340 cells), both pass.
+``make check-scan-lane``: 4 chains of 1,982 flops, all 7,928 flops on
+them, 513 bits flushed through each, 0 mismatches, pass.
+
+The picture is ``runs/lane_route_18.png`` (``flow/top/picture.tcl`` on
+``6_final.odb``).

@@ -183,3 +183,6 @@ lane-18,2026-12-24,a12d971,rtu_lane,global_route,-0.0798,-54.92,0.0082,,,14182,,
 lane-18,2026-12-24,a12d971,rtu_lane,detail_route,-0.0641,-5.616,,,0,,,"6108 s, peak 31.5 GB; slack extracted before the swaps"
 lane-18,2026-12-24,a12d971,rtu_lane,eco,-0.0263,-0.529,-0.0025,,,,,"3037 cells to SLVT; 45 misses from origin[87] and origin[55]"
 lane-18,2026-12-24,fe36f31,rtu_lane,eco_route,,,,,,,,"launch-clock moves of origin[87] and origin[55], 15 size-ups, 5 hold cells; detailed routing stopped twice on DRT-1231 (u_buffer.shadow_low[265]/D), 319 and 400 violations left"
+lane-18,2026-12-24,534bbe3,rtu_lane,eco_route,,,,,0,,,"whole lane routed again after the edits (ECO_REROUTE all): 15 size-ups, launch-clock moves of origin[87] and origin[55], 5 hold cells; 5557 s (12 threads), detailed routing 1 h 19 min, peak 32.6 GB; violations 21,255 after the first pass, 0 after the ninth"
+lane-18,2026-12-24,534bbe3,rtu_lane,final,0.0011,0.0,0.0023,,0,14184,,"233 s; 56% of the core"
+lane-18,2026-12-24,534bbe3,rtu_lane,signoff,0.0011,,0.0024,,,14100.2,108180,"23 passed; slack failed only on the two stale pending rows of lane-16 (removed); open: size, clocks (clock pin slew 89.1 ps at TT on u_ctrl.context_tmin[2][12], 1 of 7,928 pins); IR 0.234%; power 31.36 mW; clock skew 111 ps; utilization 56.2% and scan flush pass"

@@ -33,23 +33,16 @@ of 163.296 x 156.600 um, and the hub takes column 1 of the south band.
 trial top-27t, placed on views of the placed lane, reads -26.6 ps of setup
 (`runs/top_outline_27.rst`).
 
-Lane-18 is the lane on the new tile (`runs/lane_route_18.rst`). Its
-planned utilization is 56.3%, and it routed with no violation. After the
-threshold swaps it missed setup by 26.3 ps on 45 endpoints, all launched by
-`origin[87]` and `origin[55]` into the transform's subtraction. The routed
-ECO stage now clocks such a register ahead of its leaf buffer (about 40 ps
-at SS, commit fe36f31), but its detailed routing stopped twice with
-DRT-1231 on an input beside a resized cell, so lane-18 has no final
-database, views or sign-off, and `make lane` stops at that stage on it.
-
-The lane last signed off is lane-16 (commit 50cf834, on the grown
-outline's tile of 145.584 x 168.210 um, `runs/lane_route_16.rst`). Its full
-`signoff run` read FAIL on setup (-1.1 ps at SS on one endpoint), hold
-(-1.2 ps at SS and -1.1 ps at FF on input-port paths), clock pin slew
-(61.4 ps at TT against 60 ps on 2 of 7,928 pins) and size (108,180 cells
-against 81,000). Its other 23 checks passed, among them LVS, DRC, routing,
-gatesim, equiv, rtl, mutants and IR (0.209%). The lane figures below are
-lane-16's unless they name lane-18.
+Lane-18 is the lane on the frozen outline's tile (commit 534bbe3,
+`runs/lane_route_18.rst`). Its routed ECO clocks the two registers that
+launched the setup misses ahead of their leaf buffers and routes the whole
+lane again. Its full `signoff run` read setup +1.1 ps and hold +2.4 ps,
+utilization 56.2%, and 23 passed checks, among them LVS, DRC, routing,
+gatesim, equiv, rtl, mutants and IR (0.234%). It is not signed off: size
+(108,180 cells against 81,000) and the clock pin slew (89.1 ps at TT
+against 60 ps on 1 of 7,928 pins) are open, and its slack check failed only
+on two pending rows of lane-16 that nothing failed under, since removed.
+The lane figures below are lane-18's.
 
 No top has been routed on this RTL or this outline. The top's last routed
 and signed-off layout is top-23 (commit 3c9e9dd, on lane-14's views, the
@@ -71,22 +64,22 @@ Figures name their run in `runs/runs.csv`.
 |---|---|---|---|
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
-| first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-16's sign-off) |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,180 (112,375 with buffers and ties); top own 32,403 (4,599.5 um2, before buffers and ties are set aside) | sign-off of lane-16; synthesis of the top at commit 4259fc4; lane size open |
+| first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-18's sign-off) |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,180 (112,375 with buffers and ties); top own 32,403 (4,599.5 um2, before buffers and ties are set aside) | sign-off of lane-18; synthesis of the top at commit 4259fc4; lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -25.0 ps | lane-18, ideal clocks, SS |
 | top setup slack at placement | within 5% of the period (-53 ps) | -26.6 ps (trial on views of the placed lane) | top-27t, ideal clocks, SS |
-| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | -1.1 ps (1 endpoint; lane-15: -69.2 ps on 28) | sign-off of lane-16 |
-| lane hold slack, routed | met at SS and FF | -1.2 ps at SS, -1.1 ps at FF (lane-15: +3.3 ps) | sign-off of lane-16 |
+| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +1.1 ps (lane-16: -1.1 ps on 1 endpoint) | sign-off of lane-18 |
+| lane hold slack, routed | met at SS and FF | +2.4 ps (lane-16: -1.2 ps) | sign-off of lane-18 |
 | top slack, routed | met at SS and FF | not measured on this RTL (no top routed on it); top-23: setup -4.7 ps at SS on 3 endpoints from the input `ray_valid`, hold met, on views without OCV | sign-off of top-23 |
-| lane utilization | 58% | lane-18: 56.3% planned, 50.1% at placement on the frozen outline's tile (not measured after routing); lane-16: 57.6% after routing on the grown outline's tile | lane-18 floorplan log and `make check-floorplan`; lane-16, `scripts/check_targets.tcl` |
+| lane utilization | 58% | 56.2% after routing (14,184.4 of 25,227.8 um2) | lane-18, `make check-targets-lane` |
 | outline | 1.3:1 L, north-east quarter free, fixed at RTL freeze | 867.672 x 667.440 um (the frozen outline), 1.3000, check passes on the grid's database | top-27t, `make check-outline` |
 | channels | at most 12 um | 8.208 um between lanes' columns, 8.370 um between rows | top-27t floorplan |
-| SLVT share | at most 35% of cells | lane 15.5% (18,994 of 122,280); top not measured on this RTL (top-23: 10.2% of its own cells) | lane-16 and top-23, `scripts/check_targets.tcl` |
-| clock skew | at most 100 ps across the hierarchy | 205.6 ps at SS and 149.8 ps at FF (top-23, previous RTL and outline; fails); lane alone 78.0 ps (lane-16) | flat timing of top-23 and lane-14; sign-off of lane-16 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.209%; top VDD 5.03% and VSS 4.95% (top-23, fails) | sign-off of lane-16; sign-off of top-23 |
-| lane power | (none) | 31.18 mW at TT on the workload (lane-15: 30.92 mW) | sign-off of lane-16 |
+| SLVT share | at most 35% of cells | lane 15.5% (19,145 of 123,340); top not measured on this RTL (top-23: 10.2% of its own cells) | lane-18 and top-23, `scripts/check_targets.tcl` |
+| clock skew | at most 100 ps across the hierarchy | 205.6 ps at SS and 149.8 ps at FF (top-23, previous RTL and outline; fails); lane alone 111 ps at SS (lane-18: clock arrivals from 268.7 ps at `u_face.h[11][5]`, the next 291.7 ps, to 379.7 ps at `u_face.dz1[11]`; lane-16: 78.0 ps) | flat timing of top-23 and lane-14; sign-off of lane-18 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.234%; top VDD 5.03% and VSS 4.95% (top-23, fails) | sign-off of lane-18; sign-off of top-23 |
+| lane power | (none) | 31.36 mW at TT on the workload (lane-16: 31.18 mW) | sign-off of lane-18 |
 | top power | (none) | 341.89 mW at TT on the workload (top-23) | sign-off of top-23 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,982 flops, all 7,928 flops, flush passes (lane-16); top: the scan swap leaves only the six reset synchronizer flops plain (top-24); the top's flush was last run on top-23, when ten flops were off the chains | `scripts/scan_flush.py` |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,982 flops, all 7,928 flops, flush passes (lane-18); top: the scan swap leaves only the six reset synchronizer flops plain (top-24); the top's flush was last run on top-23, when ten flops were off the chains | `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
@@ -96,13 +89,14 @@ What is open:
   timing nor the top-level figures above (setup, clocks, IR, power, DRC,
   LVS) are measured. The derated lane views take the lane side's OCV into
   the top's timing.
-- Lane-18's routed ECO: its detailed routing stops with DRT-1231 on
-  `u_buffer.shadow_low[265]/D`, 1.4 um from a resized cell, although the
-  nets of the cells within 1 um of each resized cell are routed again.
-  Lane-18 therefore has no sign-off, and the lane's setup (-26.3 ps after
-  the swaps), hold, clock slew and utilization after routing are not
-  measured on the frozen outline's tile. Any change to the lane's views
-  reruns the top from placement.
+- The lane's clock pin slew: 89.1 ps at TT against 60 ps on
+  `u_ctrl.context_tmin[2][12]`, which the tree builder hung on a leaf net
+  whose other sinks stand 60 to 90 um away. The routed ECO sizes such a
+  net's driver but does not move the far sink to a nearer leaf of the same
+  clock gate. Any change to the lane's views reruns the top from placement.
+- The lane's clock skew alone is 111 ps at SS, over the 100 ps that the
+  requirements set across the hierarchy. One register, `u_face.h[11][5]`,
+  is clocked 23 ps before the next; why was not looked into.
 - Lane size: 108,180 cells against 81,000 (1.5 times 54,000); the F19
   datapath needs them (`doc/plan.rst`, Size and lane count).
 - The top's hold stage and its global-route stage spend most of their
@@ -165,7 +159,7 @@ output), not its setup and hold arcs. So `flow/lane/derate_view.py` writes
 the lane's 5% OCV into those arcs from the view as written
 (`rtu_lane_CORNER.written.lib`): each setup value V becomes
 1.05 V + 0.10 L and each hold value H becomes 0.95 H + 0.10 L + 0.05 h,
-with L the view's largest clock insertion (382.4 ps at SS on lane-16) and
+with L the view's largest clock insertion (389.2 ps at SS on lane-18) and
 h the libraries' largest hold time. This bounds the derated check from
 above, and `make check-views-derate` shows it on a stand-in block against
 its netlist. A user of the views must therefore not derate their check arcs

@@ -148,7 +148,14 @@ register stands at (124, 128) um: 28.5 fF of wire for 3.4 fF of pins. The
 routed ECO sized that driver up to a ``BUFx24``, which does not shorten
 the wire. The other sinks of the net read 41 to 54 ps. The remedy is to
 move such a sink to the nearest leaf net of the same clock gate, as the
-launch-clock move does; it was not run.
+launch-clock move does. ``flow/pending/eco_route_far_sinks.patch`` does so;
+its plan step alone ran on lane-18's routed database before the ECO::
+
+    [INFO FLW-0064] clock of u_ctrl.context_tmin\[2\]\[12\]$_DFFE_PP_ moves from clknet_4_11__leaf__107479_ (106.7 um from its buffer, others 33.2 um) to clknet_4_12__leaf__107479_ (9.4 um), -6.2 ps at SS, -1.8 ps at FF
+
+and five more registers of ``u_ctrl.context_tmin`` and ``context_tmax``
+(85 to 87 um from their buffers, -2.9 to -5.8 ps at SS). It has not been
+applied, routed or signed off.
 
 ``make check-targets-lane``: utilization 56.2% (14,184.4 of 25,227.8 um2,
 at most 58%), SLVT 15.5% (19,145 of 123,340 cells), both pass.

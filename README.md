@@ -93,7 +93,10 @@ What is open:
   `u_ctrl.context_tmin[2][12]`, which the tree builder hung on a leaf net
   whose other sinks stand 60 to 90 um away. The routed ECO sizes such a
   net's driver but does not move the far sink to a nearer leaf of the same
-  clock gate. Any change to the lane's views reruns the top from placement.
+  clock gate. `flow/pending/eco_route_far_sinks.patch` adds that move; its
+  plan step on lane-18 moves this register and five others by 3 to 6 ps,
+  but it is not in the flow, since it reroutes the lane and any change to
+  the lane's views reruns the top from placement.
 - The lane's clock skew alone is 111 ps at SS, over the 100 ps that the
   requirements set across the hierarchy. One register, `u_face.h[11][5]`,
   is clocked 23 ps before the next; why was not looked into.

@@ -134,7 +134,9 @@ because ``signoff/pending`` still held rows for the setup and hold misses
 of lane-16, which nothing failed under; those rows are removed. Other
 figures: IR drop 0.234% (VSS) and 0.201% (VDD) against 0.5%, power
 31.36 mW at TT, clock skew 111 ps at SS (arrivals from 268.7 ps at
-``u_face.h[11][5]``, the next 291.7 ps, to 379.7 ps at ``u_face.dz1[11]``),
+``u_face.h[11][5]``, the next 291.7 ps, to 379.7 ps at ``u_face.dz1[11]``;
+``u_face.h[11][5]`` hangs on ``clknet_2_2_0__107511_`` beside that net's
+eight leaf buffers, one buffer above the other registers of its gate),
 port skew 29.9 ps, 31,906 timed
 endpoints, wire 434,041 um, DRC, LVS, routing, gatesim, equiv, rtl and
 mutants passed (survivors 5, 8, 90 and 91 as before).

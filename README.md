@@ -99,7 +99,9 @@ What is open:
   the lane's views reruns the top from placement.
 - The lane's clock skew alone is 111 ps at SS, over the 100 ps that the
   requirements set across the hierarchy. One register, `u_face.h[11][5]`,
-  is clocked 23 ps before the next; why was not looked into.
+  is clocked 23 ps before the next: it hangs on its clock gate's tree net
+  `clknet_2_2_0__107511_` beside that net's leaf buffers, one buffer above
+  the other registers. Without it the spread is 88 ps.
 - Lane size: 108,180 cells against 81,000 (1.5 times 54,000); the F19
   datapath needs them (`doc/plan.rst`, Size and lane count).
 - The top's hold stage and its global-route stage spend most of their

@@ -186,3 +186,9 @@ lane-18,2026-12-24,fe36f31,rtu_lane,eco_route,,,,,,,,"launch-clock moves of orig
 lane-18,2026-12-24,534bbe3,rtu_lane,eco_route,,,,,0,,,"whole lane routed again after the edits (ECO_REROUTE all): 15 size-ups, launch-clock moves of origin[87] and origin[55], 5 hold cells; 5557 s (12 threads), detailed routing 1 h 19 min, peak 32.6 GB; violations 21,255 after the first pass, 0 after the ninth"
 lane-18,2026-12-24,534bbe3,rtu_lane,final,0.0011,0.0,0.0023,,0,14184,,"233 s; 56% of the core"
 lane-18,2026-12-24,534bbe3,rtu_lane,signoff,0.0011,,0.0024,,,14100.2,108180,"23 passed; slack failed only on the two stale pending rows of lane-16 (removed); open: size, clocks (clock pin slew 89.1 ps at TT on u_ctrl.context_tmin[2][12], 1 of 7,928 pins); IR 0.234%; power 31.36 mW; clock skew 111 ps; utilization 56.2% and scan flush pass"
+top-28t,2026-12-24,534bbe3,rtu_top,cts,-0.5373,-1460.4,-0.4935,,,,,"trial on views of lane-18's placement (clock pin max_clock_tree_path 856.1 ps): 573 delay buffers in the hub's tree, hub sinks at 1580 ps; 820 s (3 threads)"
+top-28t,2026-12-24,534bbe3,rtu_top,global_route,,,,0,,,,"2403 s, 6.08% of resources; stopped at the hold stage"
+top-28,2026-12-24,534bbe3,rtu_top,place,-0.0264,-0.142,,,,313997,,"lane-18's final derated views; frozen outline, hub in column 1; 1198 s (8 threads)"
+top-28,2026-12-25,534bbe3,rtu_top,cts,-0.1405,-62.26,-0.1465,,,314475,,"474 s; lane tree delay 299.9 ps, hub sinks balanced to 990 ps"
+top-28,2026-12-25,534bbe3,rtu_top,global_route,,,,0,,,,"2429 s; 6.28% of resources"
+top-28,2026-12-25,534bbe3,rtu_top,hold,-0.1530,-83.85,-0.0271,0,,,,"4872 s: 14,472 chain cells at 9,436 inputs, 583 refused"

@@ -44,7 +44,12 @@ against 60 ps on 1 of 7,928 pins) are open, and its slack check failed only
 on two pending rows of lane-16 that nothing failed under, since removed.
 The lane figures below are lane-18's.
 
-No top has been routed on this RTL or this outline. The top's last routed
+No top has been routed to the end on this RTL or this outline. Top-28, on
+lane-18's views inside the frozen outline (`runs/top_route_28.rst`), went
+through placement (-26.4 ps of setup), the clock tree, global routing with
+no overflow and the hold stage (-153.0 ps of setup and -27.1 ps of hold on
+the global routes, 14,472 hold cells) and was in detailed routing when this
+was written; its later stages and sign-off have not run. The top's last routed
 and signed-off layout is top-23 (commit 3c9e9dd, on lane-14's views, the
 previous RTL and the first grown outline of 869.076 x 668.520 um,
 `runs/top_route_23.rst`). Its sign-off read PASS on every check but setup
@@ -67,7 +72,7 @@ Figures name their run in `runs/runs.csv`.
 | first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-18's sign-off) |
 | cells | about 450,000 (lane 27,000, top 17,000) | lane 108,180 (112,375 with buffers and ties); top own 32,403 (4,599.5 um2, before buffers and ties are set aside) | sign-off of lane-18; synthesis of the top at commit 4259fc4; lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -25.0 ps | lane-18, ideal clocks, SS |
-| top setup slack at placement | within 5% of the period (-53 ps) | -26.6 ps (trial on views of the placed lane) | top-27t, ideal clocks, SS |
+| top setup slack at placement | within 5% of the period (-53 ps) | -26.4 ps | top-28, ideal clocks, SS |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +1.1 ps (lane-16: -1.1 ps on 1 endpoint) | sign-off of lane-18 |
 | lane hold slack, routed | met at SS and FF | +2.4 ps (lane-16: -1.2 ps) | sign-off of lane-18 |
 | top slack, routed | met at SS and FF | not measured on this RTL (no top routed on it); top-23: setup -4.7 ps at SS on 3 endpoints from the input `ray_valid`, hold met, on views without OCV | sign-off of top-23 |
@@ -84,11 +89,13 @@ Figures name their run in `runs/runs.csv`.
 
 What is open:
 
-- The top on this RTL and outline: no top has been routed on them, so
-  neither the top's sign-off, its own checks on the final database, flat
-  timing nor the top-level figures above (setup, clocks, IR, power, DRC,
-  LVS) are measured. The derated lane views take the lane side's OCV into
-  the top's timing.
+- The top on this RTL and outline: top-28 has not been routed to the end,
+  so neither the top's sign-off, its own checks on the final database
+  (outline, targets, scan flush), flat timing nor the top-level figures
+  above (setup, clocks, IR, power, DRC, LVS) are measured. The derated lane
+  views take the lane side's OCV into the top's timing. The top's tree must
+  be built on views that hold the lane's tree: on views of the placed lane
+  (top-28t) the tree builder balanced the hub to 1.58 ns.
 - The lane's clock pin slew: 89.1 ps at TT against 60 ps on
   `u_ctrl.context_tmin[2][12]`, which the tree builder hung on a leaf net
   whose other sinks stand 60 to 90 um away. The routed ECO sizes such a

@@ -131,7 +131,9 @@ commit 534bbe3 (66 minutes, beside the top's placement on 8 threads)::
 
 Setup +1.1 ps and hold +2.4 ps in every corner and mode. Slack failed only
 because ``signoff/pending`` still held rows for the setup and hold misses
-of lane-16, which nothing failed under; those rows are removed. Other
+of lane-16, which nothing failed under; those rows are removed, and
+``signoff run signoff/rtu_lane.toml --only slack,clocks`` then read slack
+PASS (30 of 30) and clocks OPEN on the one pin below. Other
 figures: IR drop 0.234% (VSS) and 0.201% (VDD) against 0.5%, power
 31.36 mW at TT, clock skew 111 ps at SS (arrivals from 268.7 ps at
 ``u_face.h[11][5]``, the next 291.7 ps, to 379.7 ps at ``u_face.dz1[11]``;

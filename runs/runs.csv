@@ -192,3 +192,4 @@ top-28,2026-12-24,534bbe3,rtu_top,place,-0.0264,-0.142,,,,313997,,"lane-18's fin
 top-28,2026-12-25,534bbe3,rtu_top,cts,-0.1405,-62.26,-0.1465,,,314475,,"474 s; lane tree delay 299.9 ps, hub sinks balanced to 990 ps"
 top-28,2026-12-25,534bbe3,rtu_top,global_route,,,,0,,,,"2429 s; 6.28% of resources"
 top-28,2026-12-25,534bbe3,rtu_top,hold,-0.1530,-83.85,-0.0271,0,,,,"4872 s: 14,472 chain cells at 9,436 inputs, 583 refused"
+top-28,2026-12-25,534bbe3,rtu_top,detail_route,,,,,0,,,"4396 s (8 threads), peak 11.3 GB; violations 14,348 after the first pass, 0 after the eighth; the ECO stage was running when the session stopped"

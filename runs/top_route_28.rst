@@ -39,6 +39,12 @@ floorplan). Placement ran beside lane-18's sign-off (7 cores).
      - -27.1
      - 4,872
      - 14,472 chain cells at 9,436 inputs, 583 inputs refused
+   * - detailed route
+     -
+     -
+     - 4,396
+     - violations after each pass 14,348, 2,108, 1,477, 58, 21, 20, 20,
+       0; first pass 27.8 min, peak 11.3 GB
 
 The hold stage's figures are the report step's, on the global routes. The
 worst setup path runs from ``u_sort.work[7][13]`` through about thirty
@@ -62,3 +68,8 @@ top's tree must be built on views with the lane's tree in them.
 Not run
 -------
 
+The session stopped while the threshold-swap ECO stage ran, after detailed
+routing. The swaps, the routed ECO, the final stage, the GDS and views, the
+top's sign-off, flat timing and the top's own checks (outline, targets,
+scan flush) have not run on top-28. The databases through detailed routing
+stay in the build folder, keyed by content.

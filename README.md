@@ -48,8 +48,9 @@ No top has been routed to the end on this RTL or this outline. Top-28, on
 lane-18's views inside the frozen outline (`runs/top_route_28.rst`), went
 through placement (-26.4 ps of setup), the clock tree, global routing with
 no overflow and the hold stage (-153.0 ps of setup and -27.1 ps of hold on
-the global routes, 14,472 hold cells) and was in detailed routing when this
-was written; its later stages and sign-off have not run. The top's last routed
+the global routes, 14,472 hold cells) and detailed routing (no violation
+after 8 passes, 4,396 s); its threshold swaps, routed ECO, final stage and
+sign-off have not run. The top's last routed
 and signed-off layout is top-23 (commit 3c9e9dd, on lane-14's views, the
 previous RTL and the first grown outline of 869.076 x 668.520 um,
 `runs/top_route_23.rst`). Its sign-off read PASS on every check but setup

@@ -108,6 +108,46 @@ proc cell_pin {cell name} {
   return ""
 }
 
+# The clock gate or port above a clock net: the first driver, going up
+# through the tree's buffers, that is not a buffer.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The buffer that drives a net, or NULL.
+proc net_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Manhattan distance between the centres of two instances, in microns.
+proc inst_distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  set dx [expr {abs(([$box_a xMin] + [$box_a xMax]) - ([$box_b xMin] + [$box_b xMax])) / 2.0}]
+  set dy [expr {abs(([$box_a yMin] + [$box_a yMax]) - ([$box_b yMin] + [$box_b yMax])) / 2.0}]
+  return [ord::dbu_to_microns [expr {round($dx + $dy)}]]
+}
+
 # HOLD PLAN
 # The hold stage's planner (plan_hold_round in flow/top/hold_fix.tcl) looks
 # at the worst path into each endpoint and may put a chain where the setup
@@ -383,6 +423,118 @@ switch $step {
  earlier at SS, [format %.1f $gain_fast] ps at FF, [format %.1f $late] ps after the capturing register"
     }
 
+    # FAR SINKS
+    # A register whose clock pin is over the clock limit at SS and stands
+    # more than twice as far from its leaf buffer as the net's other sinks
+    # on average (and more than 30 um) moves to the nearest leaf buffer of
+    # the same clock gate that stands at most half as far from it and whose
+    # output arrival at SS and FF lies within 10 ps of its own leaf's, if
+    # the slacks at its inputs and of the paths it launches take the
+    # difference. On lane-18 the tree builder hung
+    # u_ctrl.context_tmin[2][12] on a leaf whose buffer and 8 other sinks
+    # stand 60 to 90 um away: 89.1 ps at TT at sign-off against 60 ps, with
+    # the buffer already a BUFx24.
+    set leaf_nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set leaf_nets [$net getName] $net
+    }
+    set leaves {}
+    dict for {name net} $leaf_nets {
+      set buffer [net_buffer $net]
+      if {$buffer ne "NULL"} {
+        lappend leaves $net $buffer
+      }
+    }
+    set roots [dict create]
+    foreach {net buffer} $leaves {
+      dict set roots [$net getName] [clock_root $net]
+    }
+    set sink_moves 0
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $clock_slew_limit} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set register [sta::sta_to_db_inst $cell]
+      if {[dict exists $clock_moves [$register getName]]} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set buffer [net_buffer $net]
+      if {$buffer eq "NULL" || ![dict exists $roots [$net getName]]} {
+        continue
+      }
+      set own [inst_distance $register $buffer]
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $register} {
+          lappend others [inst_distance [$iterm getInst] $buffer]
+        }
+      }
+      if {$others eq ""} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$others] / double([llength $others])}]
+      if {$own <= 30.0 || $own <= 2.0 * $mean} {
+        continue
+      }
+      set root [dict get $roots [$net getName]]
+      set output [get_pins [$buffer getName]/Y]
+      set slow [get_property $output arrival_max_rise]
+      set fast [get_property $output arrival_min_rise]
+      set best ""
+      set best_distance [expr {$own / 2.0}]
+      foreach {candidate other} $leaves {
+        if {$candidate eq $net || [dict get $roots [$candidate getName]] ne $root} {
+          continue
+        }
+        set distance [inst_distance $register $other]
+        if {$distance >= $best_distance} {
+          continue
+        }
+        set other_output [get_pins [$other getName]/Y]
+        set shift_slow [expr {[get_property $other_output arrival_max_rise] - $slow}]
+        set shift_fast [expr {[get_property $other_output arrival_min_rise] - $fast}]
+        if {abs($shift_slow) > 10.0 || abs($shift_fast) > 10.0} {
+          continue
+        }
+        # A later clock costs the register's inputs hold and the paths it
+        # launches setup; an earlier one the reverse.
+        set room 1
+        foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[get_property $data lib_pin_name] eq "CLK"} {
+            continue
+          }
+          if {[get_property $data slack_max] + $shift_slow < $setup_reserve
+              || [get_property $data slack_min] - $shift_fast < $hold_margin} {
+            set room 0
+          }
+        }
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+          if {[get_property $out slack_max] - $shift_slow < $setup_reserve
+              || [get_property $out slack_min] + $shift_fast < $hold_margin} {
+            set room 0
+          }
+        }
+        if {$room} {
+          set best $candidate
+          set best_distance $distance
+          set best_shift [list $shift_slow $shift_fast]
+        }
+      }
+      if {$best ne ""} {
+        dict set clock_moves [$register getName] [$best getName]
+        incr sink_moves
+        utl::info FLW 64 "clock of [$register getName] moves from [$net getName] ([format %.1f $own] um from its\
+ buffer, others [format %.1f $mean] um) to [$best getName] ([format %.1f $best_distance] um),\
+ [format %+.1f [lindex $best_shift 0]] ps at SS, [format %+.1f [lindex $best_shift 1]] ps at FF"
+      } else {
+        utl::info FLW 65 "clock of [$register getName] stays on [$net getName] ([format %.1f $own] um from its buffer):\
+ no leaf of the same gate at half the distance within 10 ps with room"
+      }
+    }
+
     # HOLD
     lassign [plan_eco_hold $hold_margin $cell_delay $slow_factor $setup_reserve $max_chain] \
       fixes paths unplanned
@@ -418,9 +570,14 @@ switch $step {
     }
     global_route -start_incremental
     set moved [dict create]
+    # The clock balance's buffers are dont_touch (flow/top/clock_balance.tcl),
+    # so that no repair removes them; the plan sizes them on purpose.
     dict for {name master} $sizes {
       set inst [$block findInst $name]
+      set keep [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch $keep
       dict set moved $name $inst
     }
     set touched [dict create]

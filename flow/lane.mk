@@ -132,7 +132,7 @@ $(LANE_DIR)/keys/eco_route.key: $(LANE_DIR)/keys/eco.key FORCE
 	$(call content_key,$< $(LANE_ROUTE_COMMON) $(LANE_ECO_ROUTE_SCRIPTS),$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) \
 	  $(LANE_ECO_SETTINGS) LANE_DRT_END_ITERATION=$(LANE_DRT_END_ITERATION) LANE_ECO_REROUTE=$(LANE_ECO_REROUTE))
 $(LANE_DIR)/keys/final.key: $(LANE_DIR)/keys/eco_route.key FORCE
-	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS))
+	$(call content_key,$< $(LANE_ROUTE_COMMON) $(ROUTE_SCRIPTS)/last_swaps.tcl $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(LANE_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_ECO_SETTINGS))
 
 # STAGES
 $(LANE_SYNTH_DB): $(LANE_DIR)/keys/synth.key
@@ -195,6 +195,7 @@ $(LANE_DIR)/5_2_eco_route.odb: $(LANE_DIR)/keys/eco_route.key | $(LANE_DIR)/5_3_
 	grep -E 'FLW-0055' $(LANE_DIR)/logs/eco_route_apply.log; \
 	echo "rtu_lane eco_route took $$(( $$(date +%s) - start )) s"
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/keys/final.key | $(LANE_DIR)/5_2_eco_route.odb
+	$(call lane_route_stage,last_swaps)
 	$(call lane_route_stage,final)
 $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.spef: $(LANE_DIR)/6_final.odb
 

@@ -106,7 +106,7 @@ $(TOP_DIR)/keys/eco_route.key: $(TOP_DIR)/keys/eco.key FORCE
 $(TOP_DIR)/keys/eco.key: $(TOP_DIR)/keys/detail_route.key FORCE
 	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
 $(TOP_DIR)/keys/final.key: $(TOP_DIR)/keys/eco_route.key FORCE
-	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(TOP_SETTINGS))
+	$(call content_key,$< $(TOP_ROUTE_COMMON) $(ROUTE_SCRIPTS)/last_swaps.tcl $(ROUTE_SCRIPTS)/final.tcl $(ROUTE_SCRIPTS)/swap.tcl,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS))
 
 # STAGES
 $(TOP_DIR)/1_synth.v: $(TOP_NETLIST)
@@ -167,6 +167,7 @@ $(TOP_DIR)/5_2_eco_route.odb: $(TOP_DIR)/keys/eco_route.key | $(TOP_DIR)/5_3_eco
 	grep -E 'FLW-0055' $(TOP_DIR)/logs/eco_route_apply.log; \
 	echo "rtu_top eco_route took $$(( $$(date +%s) - start )) s"
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/keys/final.key | $(TOP_DIR)/5_2_eco_route.odb
+	$(call top_stage,last_swaps,$(ROUTE_SCRIPTS)/last_swaps.tcl)
 	$(call top_stage,final,$(ROUTE_SCRIPTS)/final.tcl)
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 

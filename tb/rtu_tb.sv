@@ -836,6 +836,12 @@ module rtu_tb;
     report_error("STATUS bit 0 stays 1 after rst_n was released");
   endtask
 
+  // The design's assertions hold from its first reset on. Before the reset
+  // reaches the lanes (a clk edge after rst_n falls), a start from random
+  // register values breaks their invariants, so they are off until the first
+  // reset has been applied for its full length.
+  initial $assertoff;
+
   task automatic power_on();
     restart_streams();
     #0.1;
@@ -843,6 +849,7 @@ module rtu_tb;
     presetn = 1'b0;
     #20.3;
     between_clk_edges();
+    $asserton;
     rst_n = 1'b1;
     #3.1;
     presetn = 1'b1;

@@ -10,6 +10,9 @@ source $::env(PROJECT_DIR)/flow/route/swap.tcl
 if {$::env(ECO_SWAPS) ne ""} {
   source $::env(ECO_SWAPS)
 }
+# Then the swaps that the last-swaps step found on the routed parasitics
+# (flow/route/last_swaps.tcl).
+source $::env(BLOCK_DIR)/5_4_last_swaps.tcl
 
 # FILL
 # Decap cells placed after routing can break spacing to the wires beside

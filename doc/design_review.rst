@@ -85,15 +85,15 @@ a reading by reviewers outside the design work.
        replaces the estimate before RTL freeze.
      - CI floorplan check on the placed lane, and the routed lane at most
        58% full (``scripts/check_targets.tcl``), which passes on lane-18 at
-       56.2%
+       56.2%; lane-19's sign-off reads 56.2% too
    * - R9
      - A top share of 0.45 ns and a lane share of 0.55 ns leave 35 ps of the
        cycle, less than the 5% derate.
      - minor
      - Lane input delay 0.60 ns, the top's route within 0.45 ns.
      - flat timing report of the stall and broadcast paths at SS and FF,
-       which fails on top-23: the broadcast misses setup by 66.2 ps at SS
-       (lane 8), while the stall path keeps +291.4 ps of setup at SS
+       which fails on top-28: the broadcast misses setup by 64.0 ps at SS
+       (lane 11), while the stall path keeps +314.9 ps of setup at SS
    * - R10
      - The first box was 1.305:1, the tile was off the row grid, and the
        notch fell mid-channel.
@@ -132,9 +132,9 @@ a reading by reviewers outside the design work.
        registers (``at_mean_arrival``), and the top balances its flops to
        the lanes' registers.
      - flat timing report of the stall and broadcast paths, which fails on
-       top-23 on skew (205.6 ps at SS and 149.8 ps at FF), broadcast setup
-       (-66.2 ps at SS), hold (-66.5 ps at SS and -43.9 ps at FF, into
-       ``u_sort.record_exit``) and the load bus (-26.3 ps at SS)
+       top-28 on skew (214.3 ps at SS and 117.9 ps at FF), broadcast setup
+       (-64.0 ps at SS), hold (-87.4 ps at SS and -59.8 ps at FF, into
+       ``u_sort.record_exit``) and the load bus (-12.4 ps at SS)
    * - T1
      - With the hub in column 2 of rows 1 and 2, the candidate output
        registers are pulled 170 um toward their pins under lane 7, and the
@@ -152,7 +152,7 @@ a reading by reviewers outside the design work.
      - The stall's lane input delay is 0.45 ns, and the hub delivers it
        within that.
      - lane clock tree and routing, flat timing report of the stall path.
-       On top-23 the stall path keeps +291.4 ps of setup at SS and +83.4 ps
+       On top-28 the stall path keeps +314.9 ps of setup at SS and +106.2 ps
        of hold at FF, but the report as a whole fails (row S3).
    * - T3
      - The 6 x 4 grid of the frozen outline gives a tile core of about
@@ -166,5 +166,6 @@ a reading by reviewers outside the design work.
      - outline check (``make check-outline``, which fails on a die larger
        than the frozen outline), lane utilization at most 58%
        (``scripts/check_targets.tcl``, 56.2% on lane-18, passes), top
-       placement and flat timing of the hub-to-lane paths (no top routed on
-       this outline yet)
+       placement and flat timing of the hub-to-lane paths: top-28, routed in
+       this outline, passes the outline check and fails flat timing
+       (row S3)

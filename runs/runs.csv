@@ -193,3 +193,13 @@ top-28,2026-12-25,534bbe3,rtu_top,cts,-0.1405,-62.26,-0.1465,,,314475,,"474 s; l
 top-28,2026-12-25,534bbe3,rtu_top,global_route,,,,0,,,,"2429 s; 6.28% of resources"
 top-28,2026-12-25,534bbe3,rtu_top,hold,-0.1530,-83.85,-0.0271,0,,,,"4872 s: 14,472 chain cells at 9,436 inputs, 583 refused"
 top-28,2026-12-25,534bbe3,rtu_top,detail_route,,,,,0,,,"4396 s (8 threads), peak 11.3 GB; violations 14,348 after the first pass, 0 after the eighth; the ECO stage was running when the session stopped"
+top-28,2026-12-25,4b9a7a2,rtu_top,eco,-0.0425,-0.349,-0.0273,,,,,"2,764 cells to SLVT, 47 kept for hold, 15 slew drivers to SLVT; worst from bcast_origin[44] into lanes 10 and 11"
+top-28,2026-12-25,4b9a7a2,rtu_top,eco_route,,,,,0,,,"12 setup and 8 slew size-ups, 32 clock drivers, 165 hold cells; 6143 s (8 threads): first apply stopped on DRT-1231 (u_shell_loader.shell_id[1][304]/SI), retry with 2,714 nets, violations 5,314 then 0 after the fifth pass, peak 15.5 GB"
+top-28,2026-12-25,4b9a7a2,rtu_top,final,-0.0270,-0.198,0.0040,,0,316354,,"247 s; 55% of the core"
+top-28,2026-12-25,4b9a7a2,rtu_top,signoff,-0.0287,-0.288,0.0079,,,8714.7,32391,"--only chains, DRC not run: setup 32 endpoints at SS (cand_ready into lane_stall[10]/[11], bcast_origin into lanes 10/11); hold met; slew 7 pins over 320 ps; LVS, routing, structure, equiv, rtl pass; gatesim 0 of 24 (bench assertion before reset), 24 of 24 after the bench change; IR VDD 4.69% VSS 5.08%; power 394.81 mW; clocks: port skew 55.6 ps at SS, 93 clock pins over 60 ps; levels failed on lane-18's run"
+top-29p,2026-12-25,4b9a7a2,rtu_top,place,-0.1007,-3.601,,,,,,"trial: broadcast roots (400 cells) held at the lanes' minimax point in global placement (flow/pending/place_broadcast_roots.patch); 3 threads"
+top-29q,2026-12-25,4b9a7a2,rtu_top,place,-0.0600,-4.103,,,,,,"trial: roots of bcast_ and load_ pins (1,004 cells) held; 3 threads"
+lane-19,2026-12-25,4b9a7a2,rtu_lane,eco_route,,,,,0,,,"lane-18's plan plus 6 far-sink moves (u_ctrl.context_tmin/tmax); whole lane routed again: 7938 s (7 threads), detailed routing 1 h 54 min, peak 30.6 GB; violations 21,294 after the first pass, 0 after the ninth"
+lane-19,2026-12-25,4b9a7a2,rtu_lane,final,-0.0001,-0.0001,-0.0007,,0,14184,,"210 s; sign-off --only slack: setup -0.07 ps on 1 endpoint"
+lane-19,2026-12-25,4201a78,rtu_lane,final,0.0051,0.0,-0.0007,,0,14184,,"last swaps: 265 cells to SLVT (233 s), final 269 s"
+lane-19,2026-12-25,4201a78,rtu_lane,signoff,0.0051,,0.0001,,,14100.2,108180,"25 passed, open: size; clocks pass (pin slew at most 53.3 ps); IR 0.236%; power 31.37 mW; clock skew 111.3 ps; port skew 29.8 ps"

@@ -8,13 +8,13 @@ rtu_lane,core_area_um2,25227.8
 rtu_lane,die_area_um2,25572.2
 rtu_lane,excepted_endpoints,0
 rtu_lane,exceptions,2
-rtu_lane,hold_slack_ns,0.002373
+rtu_lane,hold_slack_ns,0.000102
 rtu_lane,period_ns,1.0667
-rtu_lane,power_mw,31.3571
-rtu_lane,setup_slack_ns,0.001101
+rtu_lane,power_mw,31.3667
+rtu_lane,setup_slack_ns,0.005117
 rtu_lane,synth_cells,112375
 rtu_lane,timed_endpoints,31906
-rtu_lane,wire_length_um,434041
+rtu_lane,wire_length_um,433721
 rtu_top,bench_cycles,1472
 rtu_top,bench_first_candidate_cycles,58
 rtu_top,bench_lanes,12

@@ -10,13 +10,13 @@ tiles (`rtu_lane`), each of which tests one shell against a broadcast ray every
 five cycles in a 19-bit floating-point format. The target is ASAP7 at
 937.5 MHz in an L-shaped outline.
 
-![Top of run top-27t after placement: 12 lanes in five columns of the south band and two of the north arm, hub in column 1 of the south band above the candidate pins, L notch to the north-east](runs/top_floorplan.png)
+![Top-28 after routing: 12 lanes in five columns of the south band and two of the north arm, the hub in column 1 of the south band above the candidate pins, the notch to the north-east](runs/top_route_28.png)
 
-The picture is the placed top of trial top-27t (the outline fixed at RTL
-freeze, on views of the placed lane; drawn by `flow/top/picture.tcl` and
-halved): the lanes in pink, the top's cells in grey in the hub's column and
-along the channels, the shell port's registers between the north arm and
-the notch, and the notch's blockage in purple.
+The picture is the routed top-28 (the outline fixed at RTL freeze, on
+lane-18's views; drawn by `flow/top/picture.tcl` and halved): the lanes in
+pink, the hub's cells in column 1 of the south band, the broadcast and
+load-bus trunks in blue along the channels between lane rows, and the
+notch's blockage in purple.
 
 ## Status
 
@@ -33,36 +33,29 @@ of 163.296 x 156.600 um, and the hub takes column 1 of the south band.
 trial top-27t, placed on views of the placed lane, reads -26.6 ps of setup
 (`runs/top_outline_27.rst`).
 
-Lane-18 is the lane on the frozen outline's tile (commit 534bbe3,
-`runs/lane_route_18.rst`). Its routed ECO clocks the two registers that
-launched the setup misses ahead of their leaf buffers and routes the whole
-lane again. Its full `signoff run` read setup +1.1 ps and hold +2.4 ps,
-utilization 56.2%, and 23 passed checks, among them LVS, DRC, routing,
-gatesim, equiv, rtl, mutants and IR (0.234%). It is not signed off: size
-(108,180 cells against 81,000) and the clock pin slew (89.1 ps at TT
-against 60 ps on 1 of 7,928 pins) are open, and its slack check failed only
-on two pending rows of lane-16 that nothing failed under, since removed.
-The lane figures below are lane-18's.
+Lane-19 is the lane on the frozen outline's tile (commit 4201a78,
+`runs/lane_route_19.rst`): lane-18's layout through the threshold swaps,
+then a routed ECO that also moves far clock sinks to a nearer leaf of
+their clock gate and routes the whole lane again, and a final stage that
+swaps cells to SLVT on the routed parasitics. Its full `signoff run` reads
+SIGNOFF OPEN with 25 checks passed (setup +5.1 ps, hold +0.1 ps, clock
+pin slew at most 53.3 ps, IR 0.236%, LVS, DRC, routing, gatesim, equiv,
+rtl, mutants); size (108,180 cells against 81,000) is its one open item.
+The lane figures below are lane-19's.
 
-No top has been routed to the end on this RTL or this outline. Top-28, on
-lane-18's views inside the frozen outline (`runs/top_route_28.rst`), went
-through placement (-26.4 ps of setup), the clock tree, global routing with
-no overflow and the hold stage (-153.0 ps of setup and -27.1 ps of hold on
-the global routes, 14,472 hold cells) and detailed routing (no violation
-after 8 passes, 4,396 s); its threshold swaps, routed ECO, final stage and
-sign-off have not run. The top's last routed
-and signed-off layout is top-23 (commit 3c9e9dd, on lane-14's views, the
-previous RTL and the first grown outline of 869.076 x 668.520 um,
-`runs/top_route_23.rst`). Its sign-off read PASS on every check but setup
-(-4.7 ps at SS on 3 endpoints from the input `ray_valid`), clocks (port
-skew 55.8 ps at TT against 53.3 ps, clock-pin slew 175.4 ps on 48 pins),
-IR (VDD 5.03% and VSS 4.95% at the lanes' supply nodes against 2.5%) and
-levels (the lane's own run open); power was 341.89 mW. Its lane views
-carried no OCV. Flat timing of top-23 fails the verdicts that
-`scripts/flat_timing.tcl` gives: skew 205.6 ps at SS and 149.8 ps at FF,
-broadcast setup -66.2 ps, load bus -26.3 ps and hold -66.5 ps at SS into
-`u_sort.record_exit`. These figures stand in `signoff/pending` until a top
-on this RTL is measured.
+Top-28 (`runs/top_route_28.rst`) is the first top routed on this RTL and
+inside the frozen outline, on lane-18's views (commit 4b9a7a2 for its
+routed ECO and final stage). Its sign-off ran in parts (`--only`), DRC
+not run: LVS, routing, structure, equiv, rtl, placement, macros, grid,
+crossings, power (394.81 mW), sdc, constrained and exceptions pass, and
+gatesim passes (24 of 24) since the bench keeps the design's assertions
+off until the first reset (commit 4201a78). Open: setup -28.7 ps at SS on
+32 endpoints (`cand_ready` into the far stall copies and the broadcast
+into lanes 10 and 11), slew on 7 pins, IR (VDD 4.69%, VSS 5.08%), port
+skew 55.6 ps at SS and clock pin slew 158.2 ps on 93 pins. Flat timing of
+top-28 fails its verdicts (below). `make check-outline` and `make
+check-targets-top` pass on top-28's final database. The next top runs
+from placement on lane-19's views.
 
 Figures name their run in `runs/runs.csv`.
 
@@ -70,41 +63,41 @@ Figures name their run in `runs/runs.csv`.
 |---|---|---|---|
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
-| first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-18's sign-off) |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,180 (112,375 with buffers and ties); top own 32,403 (4,599.5 um2, before buffers and ties are set aside) | sign-off of lane-18; synthesis of the top at commit 4259fc4; lane size open |
+| first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-19's sign-off) |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,180 (112,375 with buffers and ties); top own 32,391 | sign-off of lane-19; sign-off of top-28 (size check); lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -25.0 ps | lane-18, ideal clocks, SS |
 | top setup slack at placement | within 5% of the period (-53 ps) | -26.4 ps | top-28, ideal clocks, SS |
-| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +1.1 ps (lane-16: -1.1 ps on 1 endpoint) | sign-off of lane-18 |
-| lane hold slack, routed | met at SS and FF | +2.4 ps (lane-16: -1.2 ps) | sign-off of lane-18 |
-| top slack, routed | met at SS and FF | not measured on this RTL (no top routed on it); top-23: setup -4.7 ps at SS on 3 endpoints from the input `ray_valid`, hold met, on views without OCV | sign-off of top-23 |
-| lane utilization | 58% | 56.2% after routing (14,184.4 of 25,227.8 um2) | lane-18, `make check-targets-lane` |
-| outline | 1.3:1 L, north-east quarter free, fixed at RTL freeze | 867.672 x 667.440 um (the frozen outline), 1.3000, check passes on the grid's database | top-27t, `make check-outline` |
+| lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.1 ps (lane-18: +1.1 ps) | sign-off of lane-19 |
+| lane hold slack, routed | met at SS and FF | +0.1 ps at FF (lane-18: +2.4 ps) | sign-off of lane-19 |
+| top slack, routed | met at SS and FF | setup -28.7 ps at SS on 32 endpoints (fails), hold +7.9 ps at FF, on lane-18's derated views | sign-off of top-28 (`--only` chains) |
+| lane utilization | 58% | 56.2% after routing (14,100.2 of 25,227.8 um2 in sign-off's count) | sign-off of lane-19 (lane-18: 56.2% by `make check-targets-lane`) |
+| outline | 1.3:1 L, north-east quarter free, fixed at RTL freeze | 867.672 x 667.440 um (the frozen outline), 1.3000, check passes on the routed database | top-28, `make check-outline` |
 | channels | at most 12 um | 8.208 um between lanes' columns, 8.370 um between rows | top-27t floorplan |
-| SLVT share | at most 35% of cells | lane 15.5% (19,145 of 123,340); top not measured on this RTL (top-23: 10.2% of its own cells) | lane-18 and top-23, `scripts/check_targets.tcl` |
-| clock skew | at most 100 ps across the hierarchy | 205.6 ps at SS and 149.8 ps at FF (top-23, previous RTL and outline; fails); lane alone 111 ps at SS (lane-18: clock arrivals from 268.7 ps at `u_face.h[11][5]`, the next 291.7 ps, to 379.7 ps at `u_face.dz1[11]`; lane-16: 78.0 ps) | flat timing of top-23 and lane-14; sign-off of lane-18 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.234%; top VDD 5.03% and VSS 4.95% (top-23, fails) | sign-off of lane-18; sign-off of top-23 |
-| lane power | (none) | 31.36 mW at TT on the workload (lane-16: 31.18 mW) | sign-off of lane-18 |
-| top power | (none) | 341.89 mW at TT on the workload (top-23) | sign-off of top-23 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,982 flops, all 7,928 flops, flush passes (lane-18); top: the scan swap leaves only the six reset synchronizer flops plain (top-24); the top's flush was last run on top-23, when ten flops were off the chains | `scripts/scan_flush.py` |
+| SLVT share | at most 35% of cells | lane 15.5%; top's own cells 12.0% (7,342 of 61,376); block 15.4% | top-28, `make check-targets-top` |
+| clock skew | at most 100 ps across the hierarchy | 214.3 ps at SS and 117.9 ps at FF (top-28, fails; top-23: 205.6 and 149.8 ps); lane alone 111.3 ps at SS (lane-19; lane-18: 111 ps, clock arrivals from 268.7 ps at `u_face.h[11][5]`, the next 291.7 ps, to 379.7 ps at `u_face.dz1[11]`; lane-16: 78.0 ps) | flat timing of top-28 on lane-18; sign-offs of lane-18 and lane-19 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.236%; top VDD 4.69% and VSS 5.08% at the lanes' supply nodes (fails; the top's own cells at most 2.0%) | sign-off of lane-19; sign-off of top-28 |
+| lane power | (none) | 31.37 mW at TT on the workload (lane-18: 31.36 mW) | sign-off of lane-19 |
+| top power | (none) | 394.81 mW at TT on the workload, the lanes at lane-18's 31.36 mW each (top-23: 341.89 mW) | sign-off of top-28 |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,982 flops, all 7,928 flops, flush passes (lane-18; not run on lane-19); top: the scan swap leaves only the six reset synchronizer flops plain (top-24); the top's flush was last run on top-23, when ten flops were off the chains | `scripts/scan_flush.py` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top on this RTL and outline: top-28 has not been routed to the end,
-  so neither the top's sign-off, its own checks on the final database
-  (outline, targets, scan flush), flat timing nor the top-level figures
-  above (setup, clocks, IR, power, DRC, LVS) are measured. The derated lane
-  views take the lane side's OCV into the top's timing. The top's tree must
-  be built on views that hold the lane's tree: on views of the placed lane
-  (top-28t) the tree builder balanced the hub to 1.58 ns.
-- The lane's clock pin slew: 89.1 ps at TT against 60 ps on
-  `u_ctrl.context_tmin[2][12]`, which the tree builder hung on a leaf net
-  whose other sinks stand 60 to 90 um away. The routed ECO sizes such a
-  net's driver but does not move the far sink to a nearer leaf of the same
-  clock gate. `flow/pending/eco_route_far_sinks.patch` adds that move; its
-  plan step on lane-18 moves this register and five others by 3 to 6 ps,
-  but it is not in the flow, since it reroutes the lane and any change to
-  the lane's views reruns the top from placement.
+- The top on this RTL and outline is not signed off. Top-28, on lane-18's
+  views: setup -28.7 ps at SS on 32 endpoints, from `cand_ready` into the
+  stall copies beside lanes 10 and 11 and from the broadcast registers,
+  which the placer put next to the ray store at the west edge, about
+  1,000 um of route from lanes 10 and 11 (`runs/top_route_28.rst`); slew
+  over 320 ps on 7 pins after the routed ECO's own edits; IR, port skew
+  and clock pin slew as in `signoff/pending`; DRC and the top's scan flush
+  not run. Holding the broadcast roots at the lanes' minimax point during
+  global placement (`flow/pending/place_broadcast_roots.patch`, two trials
+  at placement) mends the broadcast but moves the issue queue and the load
+  selects into worse misses; it is not in the flow. The next top runs from
+  placement on lane-19's views.
+- The top's tree must be built on views that hold the lane's tree: on
+  views of the placed lane (top-28t) the tree builder balanced the hub to
+  1.58 ns.
 - The lane's clock skew alone is 111 ps at SS, over the 100 ps that the
   requirements set across the hierarchy. One register, `u_face.h[11][5]`,
   is clocked 23 ps before the next: it hangs on its clock gate's tree net
@@ -115,17 +108,22 @@ What is open:
 - The top's hold stage and its global-route stage spend most of their
   time in single-threaded repair on the global routes with incremental
   rerouting (3,187 s for top-24's global-route stage).
-- The top's IR drop, clocks and setup, as read on top-23 (above).
-- Flat timing of top-23 fails its verdicts (above); `make flat-timing` was
-  not run on this RTL.
+- The top's IR drop: the analysis joins each lane's supply node to the
+  middle of each of its straps, so the vias beside a lane's middle row
+  carry up to eight times the mean current (`runs/top_route_28.rst`); the
+  drop with the lane's current spread along its straps has not been
+  computed, and the grid has not been changed for it.
+- Flat timing of top-28 fails its verdicts: skew 214.3 ps at SS and
+  117.9 ps at FF, broadcast setup -64.0 ps and load bus -12.4 ps at SS,
+  hold -87.4 ps at SS and -59.8 ps at FF into `u_sort.record_exit`.
 - The derated views bound each check from above: the hold arcs carry
   0.05 times the libraries' largest hold time (4.0 ps at SS) for every pin,
   and the view's input arcs are written at an ideal input slew, which on
   the stand-in block reads 2.4 ps of setup optimistic without any derate.
 - Mutants that survive the draw: top 16 (a ray-intake condition) and 23
-  (the first stage of the APB side's copy of the compute reset); lane 8,
-  90 and 91, which the testbench's author judged equivalent or not
-  observable, and 5 (`u_ctrl.ray_stage[38]` stuck at 1). Mutant 5 raises
+  (the first stage of the APB side's copy of the compute reset); lane 8
+  and 91 (and 90 in lane-18's draw), which the testbench's author judged
+  equivalent or not observable, and 5 (`u_ctrl.ray_stage[38]` stuck at 1). Mutant 5 raises
   the lane's `hit_valid` outside the cycle in which a result is due, which
   the lane's own bench (`tests/lane`) catches with stalls, but the sort
   reads the lanes only in that cycle, so no port of the top can show it.
@@ -151,7 +149,9 @@ What is open:
   filter, and `flow/top/eco_route.tcl` repeats the slew report reading of
   `flow/top/eco.tcl` and the path reading of `flow/top/hold_fix.tcl`, and
   the lane's rule for the routed ECO in `flow/lane.mk` repeats the top's in
-  `flow/top.mk`.
+  `flow/top.mk`, and `flow/route/last_swaps.tcl` repeats two procedures of
+  `flow/route/eco.tcl` (sharing them would change the ECO stage's script
+  and rerun the lane's ECO and routed ECO).
 - `make signoff` and `make own-checks` have not run end to end.
 - At the top, legalization and the clock tree go through two wrappers in
   `flow/top/open.tcl`, and the grid stage does not run `check_power_grid`;

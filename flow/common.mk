@@ -16,6 +16,8 @@ ROUTE_SCRIPTS := $(PROJECT_DIR)/flow/route
 # $(call content_key,FILES,SETTINGS) writes the target only when the hash of
 # the files' contents and the settings changes. Stages depend on these keys, so
 # make reruns a stage when its inputs change and not when they are touched.
+# Every generated file that a key reads is a prerequisite of the key, so that
+# make builds it before the key is computed.
 # Keys are listed as .PRECIOUS, so that a failed stage never deletes one.
 define content_key
 	@mkdir -p $(@D)

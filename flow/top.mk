@@ -80,13 +80,13 @@ endef
 # KEYS
 TOP_STAGES := floorplan scan_swap pdn place cts global_route hold detail_route eco eco_route final
 .PRECIOUS: $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/keys/$(stage).key)
-$(TOP_DIR)/keys/floorplan.key: FORCE
+$(TOP_DIR)/keys/floorplan.key: $(TOP_NETLIST) $(TOP_LANE_LEF) FORCE
 	$(call content_key,$(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_SCRIPTS)/floorplan.tcl,TOP_OUTLINE=$(TOP_OUTLINE))
 $(TOP_DIR)/keys/scan_swap.key: $(TOP_DIR)/keys/floorplan.key FORCE
 	$(call content_key,$< $(TOP_SCRIPTS)/scan_swap.tcl $(PROJECT_DIR)/flow/scan/scan.tcl,)
 $(TOP_DIR)/keys/pdn.key: $(TOP_DIR)/keys/scan_swap.key FORCE
 	$(call content_key,$< $(TOP_SCRIPTS)/pdn.tcl,)
-$(TOP_DIR)/keys/place.key: $(TOP_DIR)/keys/pdn.key FORCE
+$(TOP_DIR)/keys/place.key: $(TOP_DIR)/keys/pdn.key $(TOP_LANE_LIBS) FORCE
 	$(call content_key,$< $(TOP_LANE_LIBS) $(TOP_SDC) $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/clock_gates.tcl \
 	  $(PROJECT_DIR)/flow/scan/scan.tcl,$(TOP_SETTINGS))
 TOP_ROUTE_COMMON := $(TOP_SDC) $(TOP_SCRIPTS)/open.tcl
@@ -112,14 +112,14 @@ $(TOP_DIR)/keys/final.key: $(TOP_DIR)/keys/eco_route.key FORCE
 $(TOP_DIR)/1_synth.v: $(TOP_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
-$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/keys/floorplan.key | $(TOP_NETLIST) $(TOP_LANE_LEF)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/keys/floorplan.key
 	$(call top_stage,floorplan,$(TOP_SCRIPTS)/floorplan.tcl)
 	@grep '^OUTLINE' $(TOP_DIR)/logs/floorplan.log
 $(TOP_DIR)/1_scan_swap.odb: $(TOP_DIR)/keys/scan_swap.key | $(TOP_DIR)/1_floorplan.odb
 	$(call top_stage,scan_swap,$(TOP_SCRIPTS)/scan_swap.tcl)
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/keys/pdn.key | $(TOP_DIR)/1_scan_swap.odb
 	$(call top_stage,pdn,$(TOP_SCRIPTS)/pdn.tcl)
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/keys/place.key | $(TOP_DIR)/2_pdn.odb $(TOP_LANE_LIBS)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/keys/place.key | $(TOP_DIR)/2_pdn.odb
 	$(call top_stage,place,$(TOP_SCRIPTS)/place.tcl)
 	@grep -A2 '^Design area' $(TOP_DIR)/logs/place.log
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/keys/cts.key | $(TOP_DIR)/3_place.odb

@@ -137,10 +137,6 @@ $(LANE_DIR)/keys/final.key: $(LANE_DIR)/keys/eco_route.key FORCE
 # STAGES
 $(LANE_SYNTH_DB): $(LANE_DIR)/keys/synth.key
 	$(call synthesize,rtu_lane,synth)
-# The synthesized netlist that sign-off compares with is copied whenever the
-# synthesis is newer: copied only by the synthesis step, it stayed at an
-# earlier netlist in a build folder whose synthesis had been redone apart, and
-# lane-10's equivalence check failed against it.
 $(LANE_DIR)/1_synth.v: $(LANE_SYNTH_DB)
 	mkdir -p $(@D)
 	cp $(dir $<)1_2_yosys.v $@

@@ -192,10 +192,23 @@ Icarus Verilog, OpenSTA (`sta`), KLayout and Python 3.
 | `make ci` | the test command: model self-test; lock, design, bench, mutants and coverage at both levels; the lane through global placement with its early sign-off and floorplan check (and that check's bad-input test); the views' derate test; the top's early sign-off |
 | `make lane` | the lane to GDS, with its abstract and a Liberty view for each corner |
 | `make top` | the top to GDS with its abstract and a Liberty view for each corner, on the lane's views |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the lane and then the top, and our own checks |
-| `make own-checks` | four-state reset simulation, utilization and SLVT share, scan flush at both levels, outline and channels, the lane views' derate against a stand-in netlist, flat timing, each with its bad-input test |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the lane and then the top, and our own checks, ending with the verdicts |
+| `make own-checks` | four-state reset simulation, utilization and SLVT share, scan flush at both levels, outline and channels, the lane views' derate against a stand-in netlist, flat timing, each with its bad-input test; a line each in `build/own_checks/summary.txt` |
 | `python3 model/gen_cases.py --lanes 12` | regenerates the test vectors in `tests/cases` |
 | `python3 model/accuracy.py` | measures the model's intervals against float64 geometry |
+
+`make signoff` stops when a stage of the flow stops. Once both levels
+are built, each judging step runs whatever the step before it read, so the
+top is judged even when the lane's run fails. The run ends with both
+sign-off verdicts and the own checks' lines, and exits with 0 when both
+levels read SIGNOFF PASS or OPEN and every own check passes or is OPEN.
+An own check is OPEN when it fails and `signoff/pending` lists its misses
+under the target's name with underscores (`flat_timing.skew` for
+`flat-timing`), and it fails when it passes while such a row remains.
+`make -j 2 signoff` builds the top's floorplan and grid beside the lane's
+stages. From the stage times in `runs/runs.csv` (lane-18 and lane-19,
+top-28), a clean run needs about 5.5 hours for the lane, 5.5 hours for
+the top and 3 hours for the top's sign-off; it has not yet run to its end.
 
 On a machine of 47 GB, sign-off's LVS at the top finished only with a
 swap file beside the memory (40 GB, `fallocate`, `mkswap`, `swapon`); its
@@ -208,6 +221,9 @@ at the top), and the DRC check cuts about 15 GB of window files: on
 top-22 the disk filled (2.7 GB were free after 2.8 GB had been freed by
 hand), the DRC, goals and routing runs and the flat timing stopped with
 errors, and they were run again once the old runs' copies were removed.
+So `make signoff` runs the top's checks four at a time with at least 80 GB
+of memory and swap, two at a time with 60 GB and one at a time below
+(`SIGNOFF_TOP_CORES`).
 
 `build/` holds every generated file and is not committed. Runs use the thread
 count of `THREADS` (6 unless set), and the records name the count where it

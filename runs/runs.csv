@@ -203,3 +203,15 @@ lane-19,2026-12-25,4b9a7a2,rtu_lane,eco_route,,,,,0,,,"lane-18's plan plus 6 far
 lane-19,2026-12-25,4b9a7a2,rtu_lane,final,-0.0001,-0.0001,-0.0007,,0,14184,,"210 s; sign-off --only slack: setup -0.07 ps on 1 endpoint"
 lane-19,2026-12-25,4201a78,rtu_lane,final,0.0051,0.0,-0.0007,,0,14184,,"last swaps: 265 cells to SLVT (233 s), final 269 s"
 lane-19,2026-12-25,4201a78,rtu_lane,signoff,0.0051,,0.0001,,,14100.2,108180,"25 passed, open: size; clocks pass (pin slew at most 53.3 ps); IR 0.236%; power 31.37 mW; clock skew 111.3 ps; port skew 29.8 ps"
+clean-1,2026-12-26,0ce12a3,rtu_lane,detail_place,-0.0250,-7.649,0.0021,,,,,"make -j 2 signoff THREADS=12 from an empty build folder; synthesis to detailed placement about 900 s"
+clean-1,2026-12-26,0ce12a3,rtu_lane,cts,-0.0063,-0.059,0.0099,,,,,"693 s"
+clean-1,2026-12-26,0ce12a3,rtu_lane,global_route,-0.0798,-54.92,0.0082,,,,,"623 s"
+clean-1,2026-12-26,0ce12a3,rtu_lane,detail_route,,,,,0,,,"2277 s"
+clean-1,2026-12-26,0ce12a3,rtu_lane,eco,-0.0263,-0.529,-0.0025,,,,,"103 s; 3037 cells to SLVT, 15 kept for hold"
+clean-1,2026-12-26,0ce12a3,rtu_lane,eco_route,,,,,0,,,"2556 s; 15 cells sized, 5 hold cells, whole lane routed again"
+clean-1,2026-12-26,0ce12a3,rtu_lane,final,0.0051,0.0,-0.0007,,0,,,"last swaps 94 s (265 cells to SLVT), final 94 s"
+clean-1,2026-12-26,0ce12a3,rtu_lane,signoff,0.0051,,0.0001,,,14100.2,108177,"OPEN, 26 passed, open: size; figures equal lane-19's; record passes"
+clean-1,2026-12-26,0ce12a3,rtu_top,place,-0.0378,-0.149,,,,313994,,"on clean-1's lane views; 648 s"
+clean-1,2026-12-26,0ce12a3,rtu_top,cts,-0.1534,-63.55,-0.1454,,,314505,,"216 s"
+clean-1,2026-12-26,0ce12a3,rtu_top,global_route,,,,0,,,,"1819 s; 6.25% of resources"
+clean-1,2026-12-26,0ce12a3,rtu_top,hold,,,,98,,,,"stopped after 3450 s: chains of 14424, 148 and 197 cells; the report step's route overflowed by 98 (M4 16, M6 82) at lane 4's west edge, x 9.1-14.8 um, y 240-286 um (GRT-0116)"

@@ -57,6 +57,16 @@ top-28 fails its verdicts (below). `make check-outline` and `make
 check-targets-top` pass on top-28's final database. The next top runs
 from placement on lane-19's views.
 
+`make signoff` does not yet run to its end from a clean checkout. Its
+run clean-1 (`runs/signoff_run_1.rst`, the flow of commit 0ce12a3 from an
+empty build folder) rebuilt lane-19 exactly and read SIGNOFF OPEN on the
+lane, with 26 checks passed and size open. It then took the top through
+placement, clock tree and global routing, and stopped in the hold stage,
+whose last global route overflowed by 98 tracks (GRT-0116) in the west
+margin beside lane 4, where the placer put the ray store and the hold
+chains of its inputs. The top's detailed routing, its sign-off and the own
+checks did not run.
+
 Figures name their run in `runs/runs.csv`.
 
 | target | specification | measured | run |
@@ -152,7 +162,18 @@ What is open:
   `flow/top.mk`, and `flow/route/last_swaps.tcl` repeats two procedures of
   `flow/route/eco.tcl` (sharing them would change the ECO stage's script
   and rerun the lane's ECO and routed ECO).
-- `make signoff` and `make own-checks` have not run end to end.
+- No `make signoff` has run to its end. From a clean checkout the top
+  stops in its hold stage (above): the ray store's registers stand in the
+  west margin, a strip 9.072 um wide beside lane 4, and the chain cells
+  at their D and scan inputs spill along it, so the strip's nets and
+  chains overflow M4 and M6 at lane 4's west edge (98 tracks after the
+  third round). Top-28, on lane-18's views, passed the same stage. Keeping
+  the ray store out of the margin, or the chains at the far end of those
+  paths, needs a new placement of the top.
+- `runs/signoff.csv` holds the top's figures from top-23's whole run. The
+  later tops were judged in `--only` runs, which were not recorded, so the
+  top's record check is listed as open until a whole run of the current
+  top renews the file.
 - At the top, legalization and the clock tree go through two wrappers in
   `flow/top/open.tcl`, and the grid stage does not run `check_power_grid`;
   sign-off's grid check stands in for it.
@@ -206,9 +227,11 @@ An own check is OPEN when it fails and `signoff/pending` lists its misses
 under the target's name with underscores (`flat_timing.skew` for
 `flat-timing`), and it fails when it passes while such a row remains.
 `make -j 2 signoff` builds the top's floorplan and grid beside the lane's
-stages. From the stage times in `runs/runs.csv` (lane-18 and lane-19,
-top-28), a clean run needs about 5.5 hours for the lane, 5.5 hours for
-the top and 3 hours for the top's sign-off; it has not yet run to its end.
+stages. In clean-1 the lane's flow took two hours and its sign-off 35
+minutes at `THREADS=12`, and the top's hold stage began 2 h 50 min after
+the start and stopped an hour later. Top-28's detailed routing, routed ECO and final stage
+took three hours (`runs/runs.csv`), and top-23's DRC check alone 2.7
+hours.
 
 On a machine of 47 GB, sign-off's LVS at the top finished only with a
 swap file beside the memory (40 GB, `fallocate`, `mkswap`, `swapon`); its

@@ -189,17 +189,17 @@ flat-selftest-design-setup: FLAT_EXPECT = FAIL whole design setup
 flat-selftest-design-hold: FLAT_EDIT_SS = s/{2\.2 /{-66.5 /
 flat-selftest-design-hold: FLAT_EXPECT = FAIL whole design hold
 flat-selftest-missing-figure: FLAT_EDIT_FF = s/ worst 301\.5//
-flat-selftest-missing-figure: FLAT_EXPECT = FAIL broadcast setup .*no figure at FF
+flat-selftest-missing-figure: FLAT_EXPECT = FAIL broadcast setup:.*no figure at FF
 flat-selftest-unparsed-figure: FLAT_EDIT_FF = s/ 79\.9 / n\/a /
-flat-selftest-unparsed-figure: FLAT_EXPECT = FAIL skew .*unparsed
+flat-selftest-unparsed-figure: FLAT_EXPECT = FAIL skew:.*unparsed
 flat-selftest-missing-data: FLAT_DROP = fast.data
-flat-selftest-missing-data: FLAT_EXPECT = FAIL report .*no data file
+flat-selftest-missing-data: FLAT_EXPECT = FAIL report:.*no data file
 flat-selftest-truncated-data: FLAT_EDIT_FF = $$d
-flat-selftest-truncated-data: FLAT_EXPECT = FAIL report .*fast.data is not a data file
+flat-selftest-truncated-data: FLAT_EXPECT = FAIL report:.*fast.data is not a data file
 flat-selftest-wrong-corner: FLAT_EDIT_SS = s/^inputs {corner SS,/inputs {corner FF,/
-flat-selftest-wrong-corner: FLAT_EXPECT = FAIL report .*is not of corner SS
+flat-selftest-wrong-corner: FLAT_EXPECT = FAIL report:.*is not of corner SS
 flat-selftest-no-lanes: FLAT_EDIT_SS = s/^lanes .*/lanes {}/
-flat-selftest-no-lanes: FLAT_EXPECT = FAIL report .*SS lanes empty
+flat-selftest-no-lanes: FLAT_EXPECT = FAIL report:.*SS lanes empty
 
 # $(call flat_case_data,DIR) writes the edited pair into DIR.
 flat_case_data = mkdir -p $(1) && sed -e '$(FLAT_EDIT_SS)' $(FLAT_GOOD_DATA).slow.data > $(1)/slow.data && \

@@ -9,7 +9,7 @@ ci: model-test
 	$(MAKE) --no-print-directory -j 3 THREADS=4 ci-function-top ci-function-lane ci-flow
 	@echo "ci: all checks passed"
 
-ci-flow: ci-lane check-floorplan-selftest check-views-derate ci-top-early
+ci-flow: ci-lane check-floorplan-selftest check-views-derate own-checks-selftest ci-top-early
 
 model-test:
 	cd $(PROJECT_DIR) && $(PYTHON) model/test_model.py

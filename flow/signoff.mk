@@ -48,35 +48,41 @@ signoff:
 
 # OWN CHECKS
 # The targets that signoff does not measure, each with its self-test. Flat
-# timing reads the final netlists and parasitics of both sign-off runs. A
-# check's misses are listed in signoff/pending under its name with
-# underscores (flat_timing.skew for flat-timing), which makes its failure
-# OPEN. A listed check that passes fails, so that no row outlives its miss.
+# timing reads the final netlists and parasitics of both sign-off runs.
+# scripts/own_verdict.py judges each check from its log and exit status
+# against signoff/pending. A check with a verdict line (OWN_END_check) lists
+# its misses there, one row for each failing item, under its name with
+# underscores and the item's (flat_timing.broadcast_setup for flat-timing's
+# "broadcast setup"). It is OPEN when the rows name exactly the items that
+# fail, and it fails on an item without a row, a row whose item does not
+# fail, and a run that stops before its verdict line. A check without a
+# verdict line passes or fails.
 OWN_DIR := $(BUILD_DIR)/own_checks
 OWN_PENDING := $(PROJECT_DIR)/signoff/pending
 OWN_CHECKS := check-reset-x check-reset-x-selftest check-targets-lane check-targets-top \
   check-targets-selftest check-scan-lane check-scan-lane-selftest check-scan-top \
-  check-outline check-outline-selftest check-views-derate flat-timing flat-timing-selftest
+  check-outline check-outline-selftest check-views-derate flat-timing flat-timing-selftest \
+  own-checks-selftest
+OWN_END_flat-timing := ^flat_timing: (PASS|FAIL)
+OWN_END_check-targets-lane := ^TARGETS CHECK (PASSED|FAILED)
+OWN_END_check-targets-top := ^TARGETS CHECK (PASSED|FAILED)
+OWN_END_check-outline := ^OUTLINE CHECK (PASSED|FAILED)
+
+# $(call own_check,CHECK) runs one check and appends its verdict to the
+# summary; the shell's variable failed records a FAIL.
+own_check = log=$(OWN_DIR)/$(1).log; \
+  status=0; $(MAKE) --no-print-directory $(1) > $$log 2>&1 || status=$$?; \
+  $(PYTHON) $(PROJECT_DIR)/scripts/own_verdict.py --check $(1) --log $$log --status $$status \
+    --pending $(OWN_PENDING) --summary $(OWN_DIR)/summary.txt $(if $(OWN_END_$(1)),--end '$(OWN_END_$(1))') \
+  || failed=1;
 
 own-checks:
 	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/summary.txt; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  key=$$(echo $$check | tr - _); \
-	  rows=$$(grep -c "^$$key[.[:space:]]" $(OWN_PENDING) || true); \
-	  log=$(OWN_DIR)/$$check.log; \
-	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then \
-	    if [ $$rows -gt 0 ]; then \
-	      verdict="FAIL $$check passes, and signoff/pending still lists it under $$key"; failed=1; \
-	    else \
-	      verdict="PASS $$check"; \
-	    fi; \
-	  elif [ $$rows -gt 0 ]; then \
-	    verdict="OPEN $$check, $$rows rows under $$key in signoff/pending ($$log)"; \
-	  else \
-	    verdict="FAIL $$check ($$log)"; failed=1; \
-	  fi; \
-	  echo "$$verdict" | tee -a $(OWN_DIR)/summary.txt; \
-	  case $$verdict in PASS*) ;; *) { grep -m 10 '^ *FAIL' $$log || tail -5 $$log; } | sed 's/^/    /' \
-	    | tee -a $(OWN_DIR)/summary.txt;; esac; \
-	done; \
+	$(foreach check,$(OWN_CHECKS),$(call own_check,$(check))) \
 	exit $$failed
+
+# The verdict's self-test runs make own-checks on flat-timing with the
+# timing sessions stood in for and a table of rows of its own.
+.PHONY: own-checks-selftest
+own-checks-selftest:
+	cd $(PROJECT_DIR) && PYTHON=$(PYTHON) tests/own_checks/run.sh $(BUILD_DIR)/own_checks_selftest

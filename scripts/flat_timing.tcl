@@ -49,7 +49,7 @@ proc judge {item rule values} {
       }
     }
   }
-  return [format "%-4s %-20s %s" [expr {$failed ? "FAIL" : "PASS"}] $item [join $readings {, }]]
+  return [format "%-4s %-21s %s" [expr {$failed ? "FAIL" : "PASS"}] "${item}:" [join $readings {, }]]
 }
 
 if {[info exists ::env(FLAT_SUMMARY)]} {
@@ -164,9 +164,9 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
   }
   if {[llength $gaps]} {
     set more [expr {[llength $gaps] > 4 ? ", ..." : ""}]
-    lappend verdicts [format "%-4s %-20s %s" FAIL report "faults ([llength $gaps]): [join [lrange $gaps 0 3] {, }]$more"]
+    lappend verdicts [format "%-4s %-21s %s" FAIL report: "faults ([llength $gaps]): [join [lrange $gaps 0 3] {, }]$more"]
   } else {
-    lappend verdicts [format "%-4s %-20s %s" PASS report "every figure found"]
+    lappend verdicts [format "%-4s %-21s %s" PASS report: "every figure found"]
   }
   set failures [llength [lsearch -all $verdicts FAIL*]]
   lappend lines "Verdicts: slack positive at SS and FF, skew at most $skew_limit ps"

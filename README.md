@@ -210,11 +210,11 @@ Icarus Verilog, OpenSTA (`sta`), KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test; lock, design, bench, mutants and coverage at both levels; the lane through global placement with its early sign-off and floorplan check (and that check's bad-input test); the views' derate test; the top's early sign-off |
+| `make ci` | the test command: model self-test; lock, design, bench, mutants and coverage at both levels; the lane through global placement with its early sign-off and floorplan check (and that check's bad-input test); the views' derate test; the own checks' verdict test; the top's early sign-off |
 | `make lane` | the lane to GDS, with its abstract and a Liberty view for each corner |
 | `make top` | the top to GDS with its abstract and a Liberty view for each corner, on the lane's views |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the lane and then the top, and our own checks, ending with the verdicts |
-| `make own-checks` | four-state reset simulation, utilization and SLVT share, scan flush at both levels, outline and channels, the lane views' derate against a stand-in netlist, flat timing, each with its bad-input test; a line each in `build/own_checks/summary.txt` |
+| `make own-checks` | four-state reset simulation, utilization and SLVT share, scan flush at both levels, outline and channels, the lane views' derate against a stand-in netlist, flat timing, each with its bad-input test, and the test of their verdict; a line each in `build/own_checks/summary.txt` |
 | `python3 model/gen_cases.py --lanes 12` | regenerates the test vectors in `tests/cases` |
 | `python3 model/accuracy.py` | measures the model's intervals against float64 geometry |
 
@@ -223,9 +223,19 @@ are built, each judging step runs whatever the step before it read, so the
 top is judged even when the lane's run fails. The run ends with both
 sign-off verdicts and the own checks' lines, and exits with 0 when both
 levels read SIGNOFF PASS or OPEN and every own check passes or is OPEN.
-An own check is OPEN when it fails and `signoff/pending` lists its misses
-under the target's name with underscores (`flat_timing.skew` for
-`flat-timing`), and it fails when it passes while such a row remains.
+`scripts/own_verdict.py` judges each own check from its log. Flat
+timing, the outline check and the targets checks print a PASS or FAIL line
+for each item and end with a verdict line; their misses are listed in
+`signoff/pending`, one row for each failing item, under the target's name
+and the item's, with underscores (`flat_timing.broadcast_setup` for flat
+timing's item "broadcast setup"). Such a check is OPEN when the rows name
+exactly the items that fail. It fails on a failing item without a row, a
+row whose item passes or does not appear, a row without an item, a pass
+while rows remain, and a run that stops before its verdict line. Every
+other own check passes or fails, and a row under its name fails it.
+`make own-checks-selftest` runs `make own-checks` on flat timing with the
+timing sessions stood in for, in eight cases (`tests/own_checks/run.sh`),
+and the script alone on a check without items in three.
 `make -j 2 signoff` builds the top's floorplan and grid beside the lane's
 stages. In clean-1 the lane's flow took two hours and its sign-off 35
 minutes at `THREADS=12`, and the top's hold stage began 2 h 50 min after

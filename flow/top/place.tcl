@@ -40,6 +40,40 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # 493 ps slew to the far lanes on top-19's routes.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}
 
+# WEST MARGIN
+# No cell stands in the west margin beside the lanes of column 0, between
+# its rows' end cells. The ray and APB ports enter there, and the placer
+# would otherwise fill the strip, 9 um wide, with the ray intake and store,
+# whose hold chains then overflow its tracks at the lanes' edge. The input
+# buffers and the ray intake stand in the channel from the ports to the hub
+# instead, and the ray store at the hub's west edge.
+set lane_west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend lane_west [[$inst getBBox] xMin]
+  }
+}
+set lane_west [lindex [lsort -integer $lane_west] 0]
+set margin_west {}
+set margin_east {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[string match PHY_EDGE_ROW_* [$inst getName]] && [$box xMax] <= $lane_west} {
+    if {[string match *_Left_* [$inst getName]]} {
+      lappend margin_west [$box xMax]
+    } else {
+      lappend margin_east [$box xMin]
+    }
+  }
+}
+if {[llength $margin_west] == 0 || [llength $margin_east] == 0} {
+  error "no end cells in the west margin, west of [ord::dbu_to_microns $lane_west] um"
+}
+set core [$block getCoreArea]
+set margin [list [tcl::mathfunc::max {*}$margin_west] [$core yMin] [tcl::mathfunc::min {*}$margin_east] [$core yMax]]
+odb::dbBlockage_create $block {*}$margin
+puts "west margin blocked: [join [lmap value $margin { ord::dbu_to_microns $value }] { }] um"
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
 

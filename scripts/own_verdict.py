@@ -1,29 +1,4 @@
 #!/usr/bin/env python3
-"""Verdict of one own check of make signoff, from its log, its exit status
-and the rows of signoff/pending.
-
-A check's key is its make target with underscores (flat_timing for
-flat-timing). A row of signoff/pending that names an item of the check
-begins with KEY.ITEM, the item in lower case with underscores for spaces
-(flat_timing.broadcast_setup for the item "broadcast setup").
-
-A check that can list its misses prints one line for each item,
-"PASS ITEM" or "FAIL ITEM", each optionally followed by a colon and its
-figures, and ends with a verdict line (--end). Its verdict is
-  PASS  when it passes and no row names it;
-  OPEN  when it fails, reached its verdict line, and the items that fail
-        are exactly the items that rows name;
-  FAIL  otherwise: a failing item without a row, a row whose item does not
-        fail, a row that names no item, a pass that leaves rows behind, a
-        run that stopped before its verdict line or failed without a
-        failing item.
-A check without --end cannot list its misses: any row under its key, or any
-failure, fails it.
-
-The verdict line goes to standard output and to --summary, followed on a
-verdict other than PASS by the check's failing lines. The exit status is 0
-for PASS and OPEN and 1 for FAIL.
-"""
 import argparse
 import re
 import sys
@@ -35,8 +10,8 @@ def item_key(item):
     return re.sub(r"\s+", "_", item.strip().lower())
 
 
+# A row names KEY.ITEM; None stands for a row without an item.
 def pending_rows(path, key):
-    """Items named by the rows under key; None stands for a row with no item."""
     items = []
     with open(path) as file:
         for line in file:
@@ -46,8 +21,10 @@ def pending_rows(path, key):
     return items
 
 
+# A check with a verdict line is OPEN only when the items on its FAIL lines
+# are exactly the items that its rows name. A check without one cannot list
+# its misses.
 def judge(check, log_lines, status, rows, end):
-    """Returns (verdict, reasons, detail lines)."""
     key = check.replace("-", "_")
     failing_lines = [line for line in log_lines if line.startswith("FAIL")]
     if end is None:
@@ -102,7 +79,7 @@ def judge(check, log_lines, status, rows, end):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="Verdict of one own check of make signoff")
     parser.add_argument("--check", required=True, help="the check's make target")
     parser.add_argument("--log", required=True, help="the check's output")
     parser.add_argument("--status", required=True, type=int, help="the check's exit status")

@@ -1,11 +1,4 @@
 #!/bin/bash
-# Self-test of the own checks' verdict in make signoff (make own-checks and
-# scripts/own_verdict.py). Each case runs make own-checks on flat-timing,
-# with the two timing sessions stood in for by edited copies of the
-# summary's good data (scripts/flat_timing.selftest.*.data) and the
-# summary itself run by the real sta, against a table of rows of its own,
-# and compares the verdict and the exit status with the expected ones. The
-# last cases give the verdict script a check that has no verdict line.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=${1:?usage: tests/own_checks/run.sh OUT_DIR}
@@ -15,9 +8,9 @@ rm -rf "$out"
 mkdir -p "$out"
 project=$(pwd)
 
-# The stand-in for sta: the summary session runs the real sta; a timing
-# session writes the good data through its corner's sed edit, or stops when
-# STOP_CORNER names its corner.
+# STAND-IN FOR STA
+# The summary runs in the real sta. A timing session writes the summary's
+# good data through its corner's edit, or stops when STOP_CORNER names it.
 cat > "$out/sta" <<EOF
 #!/bin/bash
 if [ -n "\${FLAT_SUMMARY:-}" ]; then exec $sta "\$@"; fi
@@ -30,7 +23,7 @@ esac
 EOF
 chmod +x "$out/sta"
 
-# The rows that signoff/pending lists under flat_timing, by item.
+# ROWS
 rows() {
   for item in "$@"; do
     printf '%-33s %s\n' "flat_timing.$item" "stand-in row"
@@ -38,7 +31,8 @@ rows() {
 }
 FOUR="skew broadcast_setup load_bus_setup whole_design_hold"
 
-# Edits of the good data that make one item fail (see flow/checks.mk).
+# EDITS
+# Each makes one item of the good data fail, as in flow/checks.mk.
 SKEW='s/ 100\.0 / 100.1 /'
 STALL_SETUP='s/ 291\.4\>/ -0.1/g'
 BROADCAST_SETUP='s/ 12\.3\>/ -66.2/g'
@@ -46,8 +40,9 @@ LOAD_SETUP='s/ 4\.7\>/ -26.3/g'
 DESIGN_HOLD='s/{2\.2 /{-66.5 /'
 MISSING_FIGURE='s/ worst 301\.5//'
 
+# MAKE OWN-CHECKS ON FLAT TIMING
+# run_case NAME VERDICT EXIT ROWS... -- ENVIRONMENT...
 failures=0
-# case NAME EXPECTED_VERDICT EXPECTED_EXIT ROWS... -- ENVIRONMENT...
 run_case() {
   local name=$1 verdict=$2 expected_exit=$3
   shift 3
@@ -84,8 +79,7 @@ run_case row-without-item FAIL 1 $FOUR "" -- \
   EDIT_SS="$SKEW; $BROADCAST_SETUP; $LOAD_SETUP; $DESIGN_HOLD" EDIT_FF=
 run_case missing-figure FAIL 1 broadcast_setup -- EDIT_SS= EDIT_FF="$MISSING_FIGURE"
 
-# A check without a verdict line: rows under it fail it, and so does any
-# failure.
+# CHECK WITHOUT ITEMS
 verdict_case() {
   local name=$1 expected=$2 status=$3 table=$4
   local dir=$out/$name

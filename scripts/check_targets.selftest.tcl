@@ -27,7 +27,7 @@ proc set_slvt_share {database block fraction} {
       break
     }
     set master [$inst getMaster]
-    if {[$master isBlock] || ![is_counted $master]} {
+    if {[$master isBlock] || ![is_counted $master] || [$inst isDoNotTouch]} {
       continue
     }
     set name [$master getName]

@@ -628,7 +628,9 @@ def report_trace(chains, members, enabled, graph, exempt):
     segments = [f"{name}/{chain['scan_in']}" for name, (master, _) in graph.instances.items()
                 if graph.kind(master) == "segment" for chain in graph.segments[master]["chains"]]
     outside = sorted(name for name in flops + segments if name not in members)
-    exempted = [name for name in outside if any(fnmatch.fnmatchcase(name, pattern) for pattern in exempt)]
+    # An escaped identifier's backslash is not part of its name.
+    exempted = [name for name in outside
+                if any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in exempt)]
     missing = [name for name in outside if name not in exempted]
     flop_set = set(flops)
     segment_set = set(segments)

@@ -123,8 +123,13 @@ set strap [odb::dbSBox_create $swire [$tech findLayer M9] \
 expect strap_in_notch notch
 odb::dbSBox_destroy $strap
 
+# A routed net already holds its one wire, which the encoder then rewrites
+# in this copy of the database.
 set net [[term shell_valid] getNet]
-set wire [odb::dbWire_create $net]
+set wire [$net getWire]
+if {$wire eq "NULL"} {
+  set wire [odb::dbWire_create $net]
+}
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
 $encoder newPath [$tech findLayer M4] ROUTED

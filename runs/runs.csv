@@ -215,3 +215,13 @@ clean-1,2026-12-26,0ce12a3,rtu_top,place,-0.0378,-0.149,,,,313994,,"on clean-1's
 clean-1,2026-12-26,0ce12a3,rtu_top,cts,-0.1534,-63.55,-0.1454,,,314505,,"216 s"
 clean-1,2026-12-26,0ce12a3,rtu_top,global_route,,,,0,,,,"1819 s; 6.25% of resources"
 clean-1,2026-12-26,0ce12a3,rtu_top,hold,,,,98,,,,"stopped after 3450 s: chains of 14424, 148 and 197 cells; the report step's route overflowed by 98 (M4 16, M6 82) at lane 4's west edge, x 9.1-14.8 um, y 240-286 um (GRT-0116)"
+top-30,2026-12-26,aea4cfd,rtu_top,place,-0.0302,-0.355,,,,314006,,"on lane-19's views; west margin blocked between its end cells; 583 s"
+top-30,2026-12-26,aea4cfd,rtu_top,cts,-0.1087,-32.26,-0.1365,,,314531,,"171 s; before repair"
+top-30,2026-12-26,aea4cfd,rtu_top,global_route,,,,0,,,,"1788 s; 6.22% of resources; 1294 buffers in 803 nets for slew"
+top-30,2026-12-26,aea4cfd,rtu_top,hold,-0.0930,-37.92,-0.0210,0,,,,"1201 s; chains of 14333, 270 and 115 cells, 421 given back for setup; 14297 cells at 9507 inputs, 417 inputs refused; report route 6.36%, no overflow"
+top-30,2026-12-26,aea4cfd,rtu_top,detail_route,,,,,0,,,"1332 s; violations after each pass 13727, 1700, 1098, 63, 24, 24, 0"
+top-30,2026-12-26,aea4cfd,rtu_top,eco,-0.0834,-1.940,-0.0146,,,,,"1746 cells to SLVT, 46 kept for hold, 6 drivers to SLVT for slew; worst paths from cand_ready into lane_stall[10] and [11] (-83.4, -79.7 ps) and u_issue.cand_data"
+top-30,2026-12-26,aea4cfd,rtu_top,eco_route,,,,,0,,,"995 s; 38 cells sized, 92 hold cells, 1807 nets routed again"
+top-30,2026-12-26,aea4cfd,rtu_top,final,-0.0861,-0.323,0.0001,,0,316348,,"last swaps 62 s (20 cells to SLVT, 14 kept for hold), final 128 s; flow's timing"
+top-30,2026-12-26,aea4cfd,rtu_top,signoff,-0.0684,-0.194,0.0013,,,,32391,"--only runs under build/so30; OPEN slack (cand_ready into lane_stall[10], [11], [2], [3]), electrical (SE slew of 6 clock-gate clones, 621.0 ps), clocks (port skew 77.8 ps at SS, clock pin slew 156.4 ps on 86 pins), ir (VDD 4.70%, VSS 5.08%), levels; PASS lvs, routing, gatesim, power 394.88 mW, bench, mutants, coverage, structure, equiv and the rest; drc not finished at the time of writing"
+top-30,2026-12-26,769be07,rtu_top,flat_timing,-0.0452,,-0.0816,,,,,"OPEN on its five listed items: skew 216.9 ps SS / 133.0 ps FF, broadcast setup -27.7 ps, load bus setup -27.2 ps, whole design setup -45.2 ps, hold -81.6 ps SS / -68.1 ps FF"

@@ -10,13 +10,14 @@ tiles (`rtu_lane`), each of which tests one shell against a broadcast ray every
 five cycles in a 19-bit floating-point format. The target is ASAP7 at
 937.5 MHz in an L-shaped outline.
 
-![Top-28 after routing: 12 lanes in five columns of the south band and two of the north arm, the hub in column 1 of the south band above the candidate pins, the notch to the north-east](runs/top_route_28.png)
+![Top-30 after routing: 12 lanes in five columns of the south band and two of the north arm, the hub in column 1 of the south band above the candidate pins, the notch to the north-east](runs/top_route_30.png)
 
-The picture is the routed top-28 (the outline fixed at RTL freeze, on
-lane-18's views; drawn by `flow/top/picture.tcl` and halved): the lanes in
-pink, the hub's cells in column 1 of the south band, the broadcast and
-load-bus trunks in blue along the channels between lane rows, and the
-notch's blockage in purple.
+The picture is the routed top-30 (the outline fixed at RTL freeze, on
+lane-19's views; drawn by `flow/top/picture.tcl` and halved): the lanes in
+pink, the hub's cells in column 1 of the south band, the ray nets in blue
+along the channel from the west ports to the hub, the broadcast and
+load-bus trunks along the channels between lane rows, and the notch's
+blockage in purple.
 
 ## Status
 
@@ -43,29 +44,34 @@ pin slew at most 53.3 ps, IR 0.236%, LVS, DRC, routing, gatesim, equiv,
 rtl, mutants); size (108,180 cells against 81,000) is its one open item.
 The lane figures below are lane-19's.
 
-Top-28 (`runs/top_route_28.rst`) is the first top routed on this RTL and
-inside the frozen outline, on lane-18's views (commit 4b9a7a2 for its
-routed ECO and final stage). Its sign-off ran in parts (`--only`), DRC
-not run: LVS, routing, structure, equiv, rtl, placement, macros, grid,
-crossings, power (394.81 mW), sdc, constrained and exceptions pass, and
-gatesim passes (24 of 24) since the bench keeps the design's assertions
-off until the first reset (commit 4201a78). Open: setup -28.7 ps at SS on
-32 endpoints (`cand_ready` into the far stall copies and the broadcast
-into lanes 10 and 11), slew on 7 pins, IR (VDD 4.69%, VSS 5.08%), port
-skew 55.6 ps at SS and clock pin slew 158.2 ps on 93 pins. Flat timing of
-top-28 fails its verdicts (below). `make check-outline` and `make
-check-targets-top` pass on top-28's final database. The next top runs
-from placement on lane-19's views.
+Top-30 (`runs/top_route_30.rst`) is the top of commit aea4cfd on
+lane-19's views. Its placement keeps every cell out of the west margin
+beside the lanes of column 0, where clean-1's placer had put the ray
+intake and store and its hold stage their chains, so that the stage's
+global route overflowed by 98 tracks and `make signoff` stopped
+(`runs/signoff_run_1.rst`). Top-30 routed without overflow or router
+violation. Its sign-off ran in parts (`--only`, figures in
+`runs/top_route_30.rst`): lock, design, size, structure, equiv, rtl,
+placement, macros, grid, crossings, LVS, routing, gatesim (24 of 24),
+power (394.88 mW), bench, coverage, mutants, goals, parasitics, corners,
+sdc, constrained and exceptions pass. Open: setup -68.4 ps at SS on 4
+endpoints (`cand_ready` into the stall copies of lanes 10, 11, 2 and 3;
+the broadcast, which failed on top-28, passes), slew on the scan-enable
+pins of 6 clock-gate clones, IR (VDD 4.70%, VSS 5.08%), port skew (77.8
+ps at SS, the stall copies) and clock pin slew (156.4 ps on 86 pins),
+and levels (the lane's run is OPEN on size). Hold passes (+1.3 ps at FF).
+DRC had not finished when these records were written. The own checks
+pass on top-30's databases but for flat timing, which is OPEN on its five
+listed items (skew 216.9 ps at SS, broadcast setup -27.7 ps, load bus
+setup -27.2 ps, whole design setup -45.2 ps and hold -81.6 ps).
 
-`make signoff` does not yet run to its end from a clean checkout. Its
-run clean-1 (`runs/signoff_run_1.rst`, the flow of commit 0ce12a3 from an
-empty build folder) rebuilt lane-19 exactly and read SIGNOFF OPEN on the
-lane, with 26 checks passed and size open. It then took the top through
-placement, clock tree and global routing, and stopped in the hold stage,
-whose last global route overflowed by 98 tracks (GRT-0116) in the west
-margin beside lane 4, where the placer put the ray store and the hold
-chains of its inputs. The top's detailed routing, its sign-off and the own
-checks did not run.
+`make signoff` has not yet run to its end from a clean checkout. Its run
+clean-1 (the flow of commit 0ce12a3 from an empty build folder) rebuilt
+lane-19 exactly and read SIGNOFF OPEN on the lane, with 26 checks passed
+and size open, then stopped in the top's hold stage. Top-30 ran from
+placement in clean-1's build folder, whose lane is lane-19 to the last
+digit, and was judged by separate `signoff run --only` runs and make
+targets, not by one `make signoff`.
 
 Figures name their run in `runs/runs.csv`.
 
@@ -74,37 +80,37 @@ Figures name their run in `runs/runs.csv`.
 | lanes | 12 to 16 | 12 | testbench `workload` (`FIGURE lanes`) |
 | throughput | 200 tests per lane per 1000 cycles | 200.0 | testbench `workload`, 2,400 per 1000 cycles |
 | first-candidate latency | at most 64 cycles | 59 | testbench `latency` (lane-19's sign-off) |
-| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,180 (112,375 with buffers and ties); top own 32,391 | sign-off of lane-19; sign-off of top-28 (size check); lane size open |
+| cells | about 450,000 (lane 27,000, top 17,000) | lane 108,180 (112,375 with buffers and ties); top own 32,391 | sign-off of lane-19; sign-off of top-30 (size check); lane size open |
 | lane setup slack at placement | within 5% of the period (-53 ps) | -25.0 ps | lane-18, ideal clocks, SS |
-| top setup slack at placement | within 5% of the period (-53 ps) | -26.4 ps | top-28, ideal clocks, SS |
+| top setup slack at placement | within 5% of the period (-53 ps) | -30.2 ps | top-30, ideal clocks, SS |
 | lane setup slack, routed | met at SS with 5% OCV and 32 ps uncertainty | +5.1 ps (lane-18: +1.1 ps) | sign-off of lane-19 |
 | lane hold slack, routed | met at SS and FF | +0.1 ps at FF (lane-18: +2.4 ps) | sign-off of lane-19 |
-| top slack, routed | met at SS and FF | setup -28.7 ps at SS on 32 endpoints (fails), hold +7.9 ps at FF, on lane-18's derated views | sign-off of top-28 (`--only` chains) |
+| top slack, routed | met at SS and FF | setup -68.4 ps at SS on 4 endpoints (fails), hold +1.3 ps at FF, on lane-19's derated views | sign-off of top-30 (`--only` chains) |
 | lane utilization | 58% | 56.2% after routing (14,100.2 of 25,227.8 um2 in sign-off's count) | sign-off of lane-19 (lane-18: 56.2% by `make check-targets-lane`) |
-| outline | 1.3:1 L, north-east quarter free, fixed at RTL freeze | 867.672 x 667.440 um (the frozen outline), 1.3000, check passes on the routed database | top-28, `make check-outline` |
+| outline | 1.3:1 L, north-east quarter free, fixed at RTL freeze | 867.672 x 667.440 um (the frozen outline), 1.3000, check passes on the routed database | top-30, `make check-outline` |
 | channels | at most 12 um | 8.208 um between lanes' columns, 8.370 um between rows | top-27t floorplan |
-| SLVT share | at most 35% of cells | lane 15.5%; top's own cells 12.0% (7,342 of 61,376); block 15.4% | top-28, `make check-targets-top` |
-| clock skew | at most 100 ps across the hierarchy | 214.3 ps at SS and 117.9 ps at FF (top-28, fails; top-23: 205.6 and 149.8 ps); lane alone 111.3 ps at SS (lane-19; lane-18: 111 ps, clock arrivals from 268.7 ps at `u_face.h[11][5]`, the next 291.7 ps, to 379.7 ps at `u_face.dz1[11]`; lane-16: 78.0 ps) | flat timing of top-28 on lane-18; sign-offs of lane-18 and lane-19 |
-| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.236%; top VDD 4.69% and VSS 5.08% at the lanes' supply nodes (fails; the top's own cells at most 2.0%) | sign-off of lane-19; sign-off of top-28 |
+| SLVT share | at most 35% of cells | lane 15.7%; top's own cells 11.1% (6,823 of 61,281); block 15.6% (239,743 of 1,541,361) | top-30, `make check-targets-top` |
+| clock skew | at most 100 ps across the hierarchy | 216.9 ps at SS and 133.0 ps at FF (top-30, fails; top-28: 214.3 and 117.9 ps); lane alone 111.3 ps at SS (lane-19; lane-18: 111 ps, clock arrivals from 268.7 ps at `u_face.h[11][5]`, the next 291.7 ps, to 379.7 ps at `u_face.dz1[11]`; lane-16: 78.0 ps) | flat timing of top-30 on lane-19; sign-offs of lane-18 and lane-19 |
+| static IR drop | 3% (0.5% lane, 2.5% top) | lane 0.236%; top VDD 4.70% and VSS 5.08% at the lanes' supply nodes (fails; on top-28 the top's own cells at most 2.0%) | sign-off of lane-19; sign-off of top-30 |
 | lane power | (none) | 31.37 mW at TT on the workload (lane-18: 31.36 mW) | sign-off of lane-19 |
-| top power | (none) | 394.81 mW at TT on the workload, the lanes at lane-18's 31.36 mW each (top-23: 341.89 mW) | sign-off of top-28 |
-| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,982 flops, all 7,928 flops, flush passes (lane-18; not run on lane-19); top: the scan swap leaves only the six reset synchronizer flops plain (top-24); the top's flush was last run on top-23, when ten flops were off the chains | `scripts/scan_flush.py` |
+| top power | (none) | 394.88 mW at TT on the workload, the lanes at lane-19's 31.37 mW each (top-28: 394.81 mW) | sign-off of top-30 |
+| scan | every flop on a chain, chains flushed | lane: 4 chains of 1,982 flops, all 7,928 flops, flush passes (lane-19); top: 7,689 of 7,695 flops on two chains and the 48 lane segments on four, the six reset synchronizer flops exempt, flush passes (top-30) | `make check-scan-lane`, `make check-scan-top` |
 | layers | lane M1-M5, top M1-M7, M8-M9 grid | as set in the flow | `make check-floorplan`, `make check-outline` |
 
 What is open:
 
-- The top on this RTL and outline is not signed off. Top-28, on lane-18's
-  views: setup -28.7 ps at SS on 32 endpoints, from `cand_ready` into the
-  stall copies beside lanes 10 and 11 and from the broadcast registers,
-  which the placer put next to the ray store at the west edge, about
-  1,000 um of route from lanes 10 and 11 (`runs/top_route_28.rst`); slew
-  over 320 ps on 7 pins after the routed ECO's own edits; IR, port skew
-  and clock pin slew as in `signoff/pending`; DRC and the top's scan flush
-  not run. Holding the broadcast roots at the lanes' minimax point during
-  global placement (`flow/pending/place_broadcast_roots.patch`, two trials
-  at placement) mends the broadcast but moves the issue queue and the load
-  selects into worse misses; it is not in the flow. The next top runs from
-  placement on lane-19's views.
+- The top on this RTL and outline is not signed off. Top-30, on lane-19's
+  views: setup -68.4 ps at SS on 4 endpoints, all from the input
+  `cand_ready` into the stall copies beside lanes 10, 11, 2 and 3, whose
+  own clock buffers clock them up to 45.6 ps before the arrival from which
+  the port budget counts; port skew 77.8 ps at SS on the same copies;
+  slew up to 621 ps on the scan-enable pins of six clock-gate clones, whose
+  nets no repair after placement sees, since the functional mode holds
+  `scan_en` by case analysis; IR and clock pin slew as in
+  `signoff/pending`. The broadcast into lanes 10 and 11 passes now that
+  the ray store stands at the hub. `flow/pending/place_broadcast_roots.patch`
+  (two trials at placement on top-28) is not in the flow and is not needed
+  for the broadcast on top-30.
 - The top's tree must be built on views that hold the lane's tree: on
   views of the placed lane (top-28t) the tree builder balanced the hub to
   1.58 ns.
@@ -123,9 +129,11 @@ What is open:
   carry up to eight times the mean current (`runs/top_route_28.rst`); the
   drop with the lane's current spread along its straps has not been
   computed, and the grid has not been changed for it.
-- Flat timing of top-28 fails its verdicts: skew 214.3 ps at SS and
-  117.9 ps at FF, broadcast setup -64.0 ps and load bus -12.4 ps at SS,
-  hold -87.4 ps at SS and -59.8 ps at FF into `u_sort.record_exit`.
+- Flat timing of top-30 is OPEN on its five listed items: skew 216.9 ps
+  at SS and 133.0 ps at FF, broadcast setup -27.7 ps and load bus setup
+  -27.2 ps at SS into lane 10, whole design setup -45.2 ps at SS (the
+  `cand_ready` path) and hold -81.6 ps at SS and -68.1 ps at FF into
+  `u_sort.record_exit`.
 - The derated views bound each check from above: the hold arcs carry
   0.05 times the libraries' largest hold time (4.0 ps at SS) for every pin,
   and the view's input arcs are written at an ideal input slew, which on
@@ -162,18 +170,13 @@ What is open:
   `flow/top.mk`, and `flow/route/last_swaps.tcl` repeats two procedures of
   `flow/route/eco.tcl` (sharing them would change the ECO stage's script
   and rerun the lane's ECO and routed ECO).
-- No `make signoff` has run to its end. From a clean checkout the top
-  stops in its hold stage (above): the ray store's registers stand in the
-  west margin, a strip 9.072 um wide beside lane 4, and the chain cells
-  at their D and scan inputs spill along it, so the strip's nets and
-  chains overflow M4 and M6 at lane 4's west edge (98 tracks after the
-  third round). Top-28, on lane-18's views, passed the same stage. Keeping
-  the ray store out of the margin, or the chains at the far end of those
-  paths, needs a new placement of the top.
+- No `make signoff` has run to its end. Top-30, with the west margin
+  kept free, went through the hold stage that stopped clean-1 and on to
+  GDS, and was judged by separate `--only` runs and make targets.
 - `runs/signoff.csv` holds the top's figures from top-23's whole run. The
-  later tops were judged in `--only` runs, which were not recorded, so the
-  top's record check is listed as open until a whole run of the current
-  top renews the file.
+  later tops, top-30 too, were judged in `--only` runs, which were not
+  recorded, so the top's record check is listed as open until a whole run
+  of the current top renews the file.
 - At the top, legalization and the clock tree go through two wrappers in
   `flow/top/open.tcl`, and the grid stage does not run `check_power_grid`;
   sign-off's grid check stands in for it.
@@ -238,10 +241,10 @@ timing sessions stood in for, in eight cases (`tests/own_checks/run.sh`),
 and the script alone on a check without items in three.
 `make -j 2 signoff` builds the top's floorplan and grid beside the lane's
 stages. In clean-1 the lane's flow took two hours and its sign-off 35
-minutes at `THREADS=12`, and the top's hold stage began 2 h 50 min after
-the start and stopped an hour later. Top-28's detailed routing, routed ECO and final stage
-took three hours (`runs/runs.csv`), and top-23's DRC check alone 2.7
-hours.
+minutes at `THREADS=12`. Top-30's flow from placement to its final stage
+took 1 h 46 min at `THREADS=12`, and its `--only` checks took up to 57
+minutes each, five of them side by side (`runs/top_route_30.rst`).
+Top-23's DRC check alone took 2.7 hours.
 
 On a machine of 47 GB, sign-off's LVS at the top finished only with a
 swap file beside the memory (40 GB, `fallocate`, `mkswap`, `swapon`); its

@@ -110,7 +110,8 @@ What is open:
   `signoff/pending`. The broadcast into lanes 10 and 11 passes now that
   the ray store stands at the hub. `flow/pending/place_broadcast_roots.patch`
   (two trials at placement on top-28) is not in the flow and is not needed
-  for the broadcast on top-30.
+  for the broadcast on top-30. It applies to `flow/top/place.tcl` of
+  commits 4201a78 to da5ad69, not to the current script.
 - The top's tree must be built on views that hold the lane's tree: on
   views of the placed lane (top-28t) the tree builder balanced the hub to
   1.58 ns.

@@ -223,5 +223,5 @@ top-30,2026-12-26,aea4cfd,rtu_top,detail_route,,,,,0,,,"1332 s; violations after
 top-30,2026-12-26,aea4cfd,rtu_top,eco,-0.0834,-1.940,-0.0146,,,,,"1746 cells to SLVT, 46 kept for hold, 6 drivers to SLVT for slew; worst paths from cand_ready into lane_stall[10] and [11] (-83.4, -79.7 ps) and u_issue.cand_data"
 top-30,2026-12-26,aea4cfd,rtu_top,eco_route,,,,,0,,,"995 s; 38 cells sized, 92 hold cells, 1807 nets routed again"
 top-30,2026-12-26,aea4cfd,rtu_top,final,-0.0861,-0.323,0.0001,,0,316348,,"last swaps 62 s (20 cells to SLVT, 14 kept for hold), final 128 s; flow's timing"
-top-30,2026-12-26,aea4cfd,rtu_top,signoff,-0.0684,-0.194,0.0013,,,,32391,"--only runs under build/so30; OPEN slack (cand_ready into lane_stall[10], [11], [2], [3]), electrical (SE slew of 6 clock-gate clones, 621.0 ps), clocks (port skew 77.8 ps at SS, clock pin slew 156.4 ps on 86 pins), ir (VDD 4.70%, VSS 5.08%), levels; PASS lvs, routing, gatesim, power 394.88 mW, bench, mutants, coverage, structure, equiv and the rest; drc not finished at the time of writing"
+top-30,2026-12-26,aea4cfd,rtu_top,signoff,-0.0684,-0.194,0.0013,,,,32391,"--only runs under build/so30; OPEN slack (cand_ready into lane_stall[10], [11], [2], [3]), electrical (SE slew of 6 clock-gate clones, 621.0 ps), clocks (port skew 77.8 ps at SS, clock pin slew 156.4 ps on 86 pins), ir (VDD 4.70%, VSS 5.08%), levels; PASS lvs, routing, gatesim, power 394.88 mW, bench, mutants, coverage, structure, equiv and the rest; drc stopped after 92 of 1166 windows (-j 1), not judged"
 top-30,2026-12-26,769be07,rtu_top,flat_timing,-0.0452,,-0.0816,,,,,"OPEN on its five listed items: skew 216.9 ps SS / 133.0 ps FF, broadcast setup -27.7 ps, load bus setup -27.2 ps, whole design setup -45.2 ps, hold -81.6 ps SS / -68.1 ps FF"

@@ -200,7 +200,10 @@ on the path that sign-off reads at -68.4 ps.
 - ``routing,bench,mutants,coverage,goals -j 2`` (2,309 s): PASS, wire
   1,335,700 um, no router violation; bench 16 of 16 (2,400 tests per 1000
   cycles, first candidate after 59 cycles).
-- ``drc -j 1``: had not finished when this record was written.
+- ``drc -j 1``: stopped unfinished. It cut the layout into 1,166 windows
+  and judged them one at a time, 92 in the first 65 minutes; a second run
+  with ``-j 12`` was stopped while still cutting, since it could not end
+  before these records had to be written.
 
 Flat timing
 -----------
@@ -246,7 +249,8 @@ mend:
 - check-outline-selftest crashed (signal 11) when it created a second wire
   on a routed net.
 
-After the fixes, each passed on the same databases: the targets self-test
+After the fixes, ``make own-checks`` on those three alone read PASS for
+each on the same databases: the targets self-test
 caught all of its broken targets on both levels, the outline self-test all
 16, and the top's scan flush passed (7,689 flops on chains scan_in[4] and
 [5] with the six synchronizer flops exempt, 48 lane segments on chains 0
@@ -256,4 +260,5 @@ Not run
 -------
 
 - ``make signoff`` as one run, and so the record check (``--record``).
-- DRC, unless added below.
+- DRC to its end (above). Top-28's DRC was not run either; top-23's took
+  2.7 hours.

@@ -60,8 +60,10 @@ the broadcast, which failed on top-28, passes), slew on the scan-enable
 pins of 6 clock-gate clones, IR (VDD 4.70%, VSS 5.08%), port skew (77.8
 ps at SS, the stall copies) and clock pin slew (156.4 ps on 86 pins),
 and levels (the lane's run is OPEN on size). Hold passes (+1.3 ps at FF).
-DRC had not finished when these records were written. The own checks
-pass on top-30's databases but for flat timing, which is OPEN on its five
+DRC did not run to its end (stopped after 92 of 1,166 windows at one
+window at a time). The own checks pass on top-30's databases, three of
+them after fixes of their own (commits 769be07 and cea2363), but for flat
+timing, which is OPEN on its five
 listed items (skew 216.9 ps at SS, broadcast setup -27.7 ps, load bus
 setup -27.2 ps, whole design setup -45.2 ps and hold -81.6 ps).
 

@@ -175,7 +175,10 @@ What is open:
   and rerun the lane's ECO and routed ECO).
 - No `make signoff` has run to its end. Top-30, with the west margin
   kept free, went through the hold stage that stopped clean-1 and on to
-  GDS, and was judged by separate `--only` runs and make targets.
+  GDS, and was judged by separate `--only` runs and make targets. Its DRC
+  check cut the layout into 1,166 windows and judged 92 in 65 minutes with
+  one job, so at the four jobs that `make signoff` gives the top's checks
+  it would take about 3.5 hours.
 - `runs/signoff.csv` holds the top's figures from top-23's whole run. The
   later tops, top-30 too, were judged in `--only` runs, which were not
   recorded, so the top's record check is listed as open until a whole run
